@@ -200,7 +200,7 @@ Configuration
 A configuration packet is collected in a staging register. Its third body beat moves the whole
 packet into the shadow registers in one step, so a frame never runs with a mix of old and new
 fields. The scheduler copies the shadow into the active set when it issues the first beam of a new
-frame. A packet therefore applies to the first frame whose first beam is issued after the packet's
+frame. A beam is issued when it is first offered on the beam port (``beam_valid`` rises with it). A packet therefore applies to the first frame whose first beam is issued after the packet's
 last beat has reached the shadow (a fixed transport delay of a few cycles after the beat is
 accepted). If two packets arrive within one frame, the later one wins. Beams issued before the copy
 keep the configuration they were issued under, because each issued beam carries its slot, visit and
@@ -223,7 +223,8 @@ After ``rst_n`` upstream restarts its own count at 0 and discards every dwell it
 
 At most four transfers are outstanding, that is, transferred but not yet retired at the intake (see
 below). ``beam_valid`` stays low while four are outstanding, from the start of a BIST until its end,
-and during reset. ``beam_id`` is 0 while ``beam_valid`` is low.
+and during reset. A beam already offered stays offered until it is taken, even when a BIST is
+requested, so a BIST waits for ``beam_ready``. ``beam_id`` is 0 while ``beam_valid`` is low.
 
 Dwell header check
 ~~~~~~~~~~~~~~~~~~
@@ -248,7 +249,9 @@ the number of entries.
    * - otherwise (n = 0, or n ≤ d < 128)
      - No such transfer is outstanding. Dropped, no entry retired, status code 1 reason 3
 
-A dropped dwell's 512 data beats are consumed and discarded. Retiring an entry returns its credit to
+A dropped dwell's 512 data beats are consumed and discarded. When one header retires several
+entries, their events follow queue order, and for one entry the slot close comes before the
+entry's status record. Retiring an entry returns its credit to
 the scheduler, so a lost dwell never holds the queue. If the queue is not empty and the intake has
 waited 4096 cycles for a dwell header without being offered one (cycles in which it is at a packet
 boundary or hunting, is not stalled by its own flow control, and either sees no valid beat or
@@ -457,7 +460,8 @@ and the start level are not affected.
 ``trst_n`` resets the TCK domain alone, asynchronously: the TAP goes to Test-Logic-Reset, the
 instruction becomes IDCODE and the start level becomes 0. Traffic is not disturbed and a running BIST
 runs to completion. Its done flag and fail flags can be read afterwards. The TAP works from the first
-rising edge of ``tck`` after ``trst_n`` rises.
+rising edge of ``tck`` after ``trst_n`` rises. Entering Test-Logic-Reset through ``tms`` leaves the
+start level unchanged, and a start edge that arrives while a BIST runs is ignored.
 
 Partition ports
 ---------------
@@ -587,8 +591,8 @@ Detection link
 
 The partition sends detection records in the output format (with the global range bin and the beam
 from the close beat) and ends each pass with an end-of-pass marker: kind ``0x4``, ``[59:56]`` the
-slot, ``[12:0]`` the partition's detection count. The merger keeps an 8-entry buffer for each
-partition. The partition's credit counter resets to 8, because the merger leaves reset before the
+slot, ``[12:0]`` the partition's detection count. The merger keeps a 4-entry buffer for each
+partition. The partition's credit counter resets to 4, because the merger leaves reset before the
 partition does and its buffers are then empty.
 
 Parameters
@@ -606,7 +610,7 @@ Parameters
    * - Detection FIFO depth (partition)
      - 16 records
    * - Merger buffer for each partition
-     - 8 records
+     - 4 records
    * - Merger event queue
      - 16 events
    * - Expected-beam queue

@@ -36,7 +36,7 @@ package bsi_pkg;
   // link depths
   localparam int INPUT_FIFO_DEPTH = 8;
   localparam int DETECTION_FIFO_DEPTH = 16;
-  localparam int MERGER_BUFFER_DEPTH = 8;
+  localparam int MERGER_BUFFER_DEPTH = 4;
   localparam int EVENT_QUEUE_DEPTH = 16;
   localparam int EXPECTED_QUEUE_DEPTH = 4;
   localparam int HALO_BEATS = 16;
