@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, by reviewers who had only the requirements and
+the plan. Each finding below is a failing case that they worked through, with the fix now in the
+specification and the test or run that shows it. Bench runs are the ``+test=NAME`` runs of
+``tb/bsi_tb.sv``. Flow and sign-off runs are recorded in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - R = 2 and the only last visit of slot 5 has a bad header. No pass runs, the merger waits for
+       slot 5 for ever, the detection FIFOs fill and the stream stops.
+     - high
+     - A slot closes when the entry of its last visit is retired, whether the dwell was accepted,
+       dropped or missed. The first accepted header opens the slot, not the visit number.
+     - bench ``headers`` (dropped first and last visits at R = 2, a missed last visit)
+   * - B2
+     - A BIST starts while beats are in the spine and a pass runs. The BIST multiplexer takes the
+       banks mid-access, good banks fail, and later visits add onto March data. ``trst_n`` mid-BIST
+       leaves banks half written.
+     - high
+     - The start is honoured at a packet boundary, after the FIFOs and integrators drain and every
+       closed pass has finished and left the merger. The BIST runs to completion whatever the start
+       level or ``trst_n`` do, and a new frame starts afterwards.
+     - bench ``bist`` (started mid-dwell with passes queued, ``trst_n`` mid-BIST)
+   * - C1
+     - 20 um M9 bump pads break the 2 um maximum width of M8 and M9, so the top fails DRC.
+     - high
+     - Each landing is a set of 2 um M9 fingers tied to 2 um M8 straps by via arrays. The fingers
+       inside the footprints are the top's only supply pins.
+     - ``bsi_top`` sign-off drc and ir (not yet run)
+   * - A1
+     - R = 1, noise only, scale 2.0: about 580 detections a dwell exceed the 519 records that the
+       output carries in 520 cycles.
+     - medium
+     - The record bound is stated, the reset scale is 4.0 and the workload scene lies inside the bound.
+       Above it the stream is throttled and nothing is lost.
+     - bench ``workload`` (``dwell_cycles``) and ``backpressure`` (passes of 909 and 731 records)
+   * - A2
+     - With four range bins a word, a seven-column buffer cannot hold the window, and the FIFOs need
+       about 2,050 flops, so the flop count and outline were low.
+     - medium
+     - The engine sweeps group by group with three word groups plus staging. FIFO widths corrected.
+     - first partition synthesis, ``runs/``
+   * - B3
+     - ``det_ready`` low while every dwell mismatches. Nothing writes a bank or uses a credit, so the
+       stream keeps flowing and status records overflow.
+     - medium
+     - A header is taken only while the merger's event queue has at least 8 free entries, the most
+       that one packet can produce.
+     - bench ``backpressure`` (``det_ready`` low for 7,000 cycles with mismatching dwells)
+   * - B4
+     - ``rst_n`` falls during beat 200 and a registered ready stays high while the intake resets.
+       After reset beat 201 is taken for a header and the next 512 beats are misframed.
+     - medium
+     - Each port's handshake comes from the same reset stage as the logic behind it, with the
+       latencies stated in cycles. Credits reset to zero. Headers carry a marker that no other beat
+       can hold, and the intake hunts for it after a reset or a malformed packet.
+     - bench ``reset`` (``rst_n`` at beat 200, a transfer in the first cycle after) and ``headers``
+   * - B5
+     - A configuration packet straddles the first beam of a frame, which then runs with the new
+       codebook and the old scales.
+     - medium
+     - The packet is staged and moved to the shadow in one step on its last beat, and applies to the
+       first frame whose first beam is issued after that.
+     - bench ``config`` (a packet with gaps across a frame start)
+   * - C2
+     - The bank's Liberty charges 2.69 pJ every clock cycle, so ungated banks draw 2.86 mW each and
+       191 mW in all.
+     - medium
+     - Each bank's clock is gated by its access. The extra 0.14 mW a bank brings an accessed cycle to
+       3 mW.
+     - ``bsi_partition`` sign-off power and ir (not yet run)
+   * - C3
+     - 13,600 um² for 25,000 cells is three times ASAP7's cell area, so the outline sat near 30%
+       utilization, and the banks' pins are on their long edge.
+     - medium
+     - First estimate 197 by 99 um, fixed at the first synthesis. Banks upright in MY and R0 pairs
+       facing a shared pin channel.
+     - floorplan check in CI, first partition synthesis in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Dwells still upstream at a BIST or a reset are later checked against new queue entries and
+       use them up, so every later dwell is dropped. Without popping on a mismatch, one lost dwell
+       hangs the block.
+     - high
+     - Every beam transfer has a sequence number that the dwell header returns. Older numbers are
+       dropped without popping, a newer one retires the skipped entries, and a time-out retires an
+       entry when every outstanding dwell is lost. The count runs on through a BIST.
+     - bench ``headers`` (stale, unexpected and time-out), ``revisit16`` (jumps ahead) and ``bist``
+       (old dwells after the BIST)
+   * - R2
+     - A codebook change mid-frame overwrites the active set while slots 13 to 15 are outstanding,
+       and their records come out with the new beam.
+     - medium
+     - The slot close carries the beam from the last visit's tag, and the records use it.
+     - bench ``config`` (records of slots measured before the change carry the old beam)
+   * - R3
+     - Discarding queued passes for a BIST leaves a neighbour waiting for halo words, so the merger
+       never sees eight markers and the BIST never begins.
+     - high
+     - No pass is discarded. Every closed pass finishes in all partitions and drains through the
+       merger before the banks are tested.
+     - bench ``bist`` (slow ``det_ready`` with passes queued at the start)
+   * - R4
+     - The close is sent on the last visit's header, so the pass reads rows that are not yet
+       integrated and competes with the integrator for the bank.
+     - high
+     - For an accepted last visit the close follows the final data beat on the same ordered path,
+       and the partition starts its pass after the integrator's last write.
+     - bench ``revisit1`` and ``workload`` (a pass on partial sums gives wrong detections)
+   * - R5
+     - After a reset, a configuration body beat whose scale puts ``0xA`` in bits [15:12] is taken for
+       a header.
+     - medium
+     - Every beat other than a header holds zero in all eight reserved nibbles, configuration bodies
+       included, and the fields are laid out around them.
+     - bench ``reset`` (``rst_n`` after a configuration header, a large scale first afterwards) and
+       ``headers`` (a body beat with a reserved bit set)
