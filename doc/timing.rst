@@ -4,7 +4,7 @@ Clocking and timing budgets
 Delphinus-BSI runs on two clocks. The core clock ``clk`` drives every register of the data path, in
 the top and in all eight partitions. The test clock ``tck`` drives only the test access port and its
 side of the BIST handshake at the top. The two have no phase relation, and the only paths between
-them are the three BIST signals of the test register. Each partition is hardened once, so its ports
+them carry the BIST start level, the done level and the 64 fail flags of the test register. Each partition is hardened once, so its ports
 carry budgets of their own, and the top is timed against the partition's timing view.
 
 Clocks and modes
@@ -214,10 +214,11 @@ Scan and test enables
 ~~~~~~~~~~~~~~~~~~~~~
 
 A top scan pin connects straight to a partition's scan port. The farthest route from a south-edge
-pin to a partition's scan pin is about 540 um, which takes about 450 ps as buffered M5 and M6 wire
-at SS. In ``shift`` the partition's scan budget is the top's 3 ns plus 1 ns for that route, 4 ns.
-In ``func`` and in ``flow`` it is the top's 94 ps plus about 500 ps, 600 ps, which leaves the
-partition 311 ps for about 105 ps of work.
+pin to a partition's scan pin is about 540 um (400 um along the die and 140 um up to the north
+row's spine edge). A chain of ``BUFx4`` driving 100 um each (18 fF) takes 85 ps a stage at SS, RVT,
+and the wire adds 8 ps, so we estimate 500 ps for that route. In ``shift`` the partition's scan
+budget is the top's 3 ns plus 1 ns for the route, 4 ns. In ``func`` and in ``flow`` it is the
+top's 94 ps plus about 550 ps, 650 ps, which leaves the partition 261 ps for about 105 ps of work.
 
 In ``flow``, ``scan_en`` and ``test_mode`` are timed like the spine-side ports (470 ps into the
 partition, 0 ps at the top's pins), so that the distribution trees of both levels fit one cycle.
@@ -257,8 +258,8 @@ All budgets count from the partition's mean clock arrival. Inputs are driven by
      - −20, 520 ps
      - ``func``, ``shift``
    * - ``scan_in``, ``scan_out``
-     - 0, 600 ps
-     - 0, 600 ps
+     - 0, 650 ps
+     - 0, 650 ps
      - ``func``, ``flow``
    * - ``scan_in``, ``scan_out``
      - 0, 4 ns
@@ -279,8 +280,8 @@ Crossings and asynchronous inputs
 Every path between ``clk`` and ``tck``, and every path from ``rst_n`` or ``trst_n``, is bounded by
 ``set_max_delay -ignore_clock_latency`` at one core period (941.18 ps) and has its hold check
 removed by ``set_false_path -hold``. No clock group or full false path is used, so each bound stays
-visible to the timer. One period is far less than the time that a synchronizer's first stage has to
-settle.
+visible to the timer. With one core period as the bound, a level reaches the far side in less than
+one period of either clock, so each synchronizer adds its two cycles and at most one more.
 
 .. list-table::
    :header-rows: 1
@@ -312,10 +313,21 @@ settle.
      - After release the TAP stays in Test-Logic-Reset while ``tms`` is high, so a release next to
        a ``tck`` edge changes no state
 
-The SDC finds the synchronizers' first stages by their register name (``meta_q`` of ``bsi_sync``)
-and tells the two directions apart by the clock that launches the data, so it names no instance
-path. In ``shift`` the case analysis holds every scan flop on its scan input, the reset
-synchronizer's included, so ``rst_n`` is sampled by nothing in that mode.
+The SDC finds the synchronizers' first stages by their register name (``meta_q`` in ``bsi_sync``)
+and the test register by its shift stage (``data_shift_q`` in ``bsi_tap``), and it tells the two
+directions apart by the clock that launches the data, so it names no instance path. Any other path
+between the clocks is left to the timer's default, which aligns the nearest edges of the two
+clocks, so a crossing that misses its synchronizer shows up in the timing reports. In ``shift`` the case analysis holds every scan flop on its scan input,
+the reset synchronizer's included, so ``rst_n`` is sampled by nothing in that mode.
+
+The fail flags are registered in the core domain together with done, in the same cycle, and are
+cleared together with it when the next BIST starts. ``bsi_tap`` loads them into the test register
+in Capture-DR only while the synchronized done is high. When done rises, the flags have been stable
+for the two ``tck`` edges that the synchronizer takes. When a new BIST clears them, the tester's own
+Update-DR that set the start level lies at least two ``tck`` periods before its next Capture-DR,
+and by then the synchronized done has fallen, so the register takes zeros. A core reset clears
+done and the flags at a time of its own, so a Capture-DR within two ``tck`` periods of ``rst_n``
+can read either the old or the cleared value of a flag.
 
 What the implementation must hold
 ---------------------------------

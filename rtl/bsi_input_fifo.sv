@@ -106,7 +106,7 @@ module bsi_input_fifo (
   assert property (@(posedge clk) disable iff (reset) !(push && (write_pointer_q ^ read_pointer_q) == 4'b1000));
   assert property (@(posedge clk) disable iff (reset) !(pop && empty));
   assert property (@(posedge clk) disable iff (reset)
-      in_valid && !in_ctrl |-> {in_data[127:124], in_data[111:108], in_data[95:92], in_data[79:76], in_data[63:60]} == '0);
-  assert property (@(posedge clk) disable iff (reset) in_valid && in_ctrl |-> in_data[127:25] == '0);
+      !(in_valid && !in_ctrl) || {in_data[127:124], in_data[111:108], in_data[95:92], in_data[79:76], in_data[63:60]} == '0);
+  assert property (@(posedge clk) disable iff (reset) !(in_valid && in_ctrl) || in_data[127:25] == '0);
 
 endmodule

@@ -174,17 +174,17 @@ module bsi_integrator (
   assign idle = stage_valid_q == '0 && !bank_enable_q && !pass_valid_q;
 
   // beat formats, where the visit count of a close is not needed here
-  assert property (@(posedge clk) disable iff (reset) issue |-> !head_low[46]);
+  assert property (@(posedge clk) disable iff (reset) !issue || !head_low[46]);
   assert property (@(posedge clk) disable iff (reset)
-      close |-> head_low[3:0] == bsi_pkg::CTRL_CLOSE && head_low[47:25] == '0 && head_cells == '0);
-  assert property (@(posedge clk) disable iff (reset) close |-> head_low[24:20] != '0 && head_low[24:20] <= 5'd16);
+      !close || (head_low[3:0] == bsi_pkg::CTRL_CLOSE && head_low[47:25] == '0 && head_cells == '0));
+  assert property (@(posedge clk) disable iff (reset) !close || (head_low[24:20] != '0 && head_low[24:20] <= 5'd16));
 
   // writes land on odd cycles only
-  assert property (@(posedge clk) disable iff (reset) write_back |-> !read_phase_q);
+  assert property (@(posedge clk) disable iff (reset) !(write_back && read_phase_q));
 
   // no read of a word whose write is still in the pipeline
   assert property (@(posedge clk) disable iff (reset)
-      issue && !beat_first |->
+      !(issue && !beat_first) ||
       !(stage_valid_q[0] && stage_bank_q[0] == word_bank && stage_address_q[0] == word_address) &&
       !(stage_valid_q[1] && stage_bank_q[1] == word_bank && stage_address_q[1] == word_address) &&
       !(stage_valid_q[2] && stage_bank_q[2] == word_bank && stage_address_q[2] == word_address));

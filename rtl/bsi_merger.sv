@@ -1,16 +1,18 @@
 // Detection merger at the east end. Events from the intake (slot closes and status records) are
 // handled in arrival order. A close with a pass forwards the slot's detection records from the
 // eight partition buffers, round robin, until every partition has delivered its end-of-pass marker,
-// and then emits the end-of-beam record, frees the bank and returns the event's credit.
+// and then emits the end-of-beam record, frees the bank and returns the event's credit. Buffers and
+// the event queue keep only the bits that vary, and full records are rebuilt at the merge register.
 module bsi_merger
   import bsi_pkg::*;
 (
     input  logic                  clk,
     input  logic                  run_sync,
+    input  logic                  scan_en,
 
     input  logic                  event_valid,
     input  logic                  event_control,
-    // the kind and bits [39:32] of a status record are fixed, so they are not stored
+    // a status record's kind and bits [39:32] are fixed, so they are not stored
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]           event_data,
     /* verilator lint_on UNUSEDSIGNAL */
@@ -19,7 +21,10 @@ module bsi_merger
     output logic [2:0]            bank_free,
 
     input  logic [PARTITIONS-1:0] link_valid,
+    // slot, beam and partition bits of a detection are known from the pass and the link
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0]           link_data[PARTITIONS],
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [PARTITIONS-1:0] link_credit,
 
     output logic                  det_valid,
@@ -27,7 +32,8 @@ module bsi_merger
     output logic [63:0]           det_data
 );
 
-  localparam int EVENT_WIDTH = 53;
+  localparam int EVENT_WIDTH = 35;
+  localparam int LINK_WIDTH = 48;
 
   logic reset_q;
 
@@ -35,98 +41,95 @@ module bsi_merger
     reset_q <= ~run_sync;
   end
 
-  // Event queue: close flag, status code, bits [55:40] and bits [31:0] of the record
+  // Event entry format
+  //
+  // An entry is a 3-bit tag and a 32-bit payload. A malformed-packet status keeps reason[1:0] in
+  // the tag (reason 4 becomes 0) and bits [31:0] of the offending beat in the payload. Any other
+  // event has tag {0, code[2], code[0]}, so a close is 0. A close keeps its beat bits [31:0], a
+  // dropped dwell or a time-out keeps record bits [55:40] in payload[31:16], and a BIST status
+  // keeps its slot mask in payload[15:0].
 
-  logic [EVENT_WIDTH-1:0] event_q[EVENT_QUEUE_DEPTH];
-  logic [3:0]             event_write_q;
-  logic [3:0]             event_read_q;
-  logic [4:0]             event_count_q;
-  logic                   event_pop;
-  logic [EVENT_WIDTH-1:0] event_head;
-  logic                   event_head_valid;
-  logic                   head_close;
-  logic [3:0]             head_code;
-  logic [15:0]            head_fields;
-  logic [31:0]            head_low;
-
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_q[event_write_q] <= {event_control, event_data[59:40], event_data[31:0]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      event_write_q <= '0;
-      event_read_q  <= '0;
-      event_count_q <= '0;
+  function automatic logic [63:0] status_record(input logic [EVENT_WIDTH-1:0] entry);
+    logic [1:0]  tag;
+    logic [31:0] payload;
+    tag     = entry[33:32];
+    payload = entry[31:0];
+    if (entry[34]) begin
+      status_record = {KIND_STATUS, STATUS_MALFORMED, 12'd0, 1'b0, tag == 2'd0, tag, 8'd0, payload};
+    end else if (tag == 2'd0) begin
+      status_record = {KIND_STATUS, STATUS_SLOT_EMPTY, payload[7:4], payload[11:8], 48'd0};
+    end else if (tag[0]) begin
+      status_record = {KIND_STATUS, 1'b0, tag[1], 2'b01, payload[31:16], 40'd0};
     end else begin
-      event_write_q <= event_write_q + {3'd0, event_valid};
-      event_read_q  <= event_read_q + {3'd0, event_pop};
-      event_count_q <= event_count_q + {4'd0, event_valid} - {4'd0, event_pop};
+      status_record = {KIND_STATUS, STATUS_BIST, 40'd0, payload[15:0]};
     end
-  end
+  endfunction
 
-  assign event_head       = event_q[event_read_q];
-  assign event_head_valid = event_count_q != 5'd0;
-  assign head_close       = event_head[52];
-  assign head_code        = event_head[51:48];
-  assign head_fields      = event_head[47:32];
-  assign head_low         = event_head[31:0];
+  // Event queue
 
-  // Partition buffers: a head register in front of seven stored records
+  logic                   event_malformed;
+  logic                   event_fields_high;
+  logic [EVENT_WIDTH-1:0] event_entry;
+  logic                   event_pop;
+  logic                   event_head_valid;
+  logic [EVENT_WIDTH-1:0] event_head;
+  logic                   head_close;
+  logic                   head_pass;
 
-  logic [63:0]           buffer_q[PARTITIONS][MERGER_BUFFER_DEPTH-1];
-  logic [2:0]            buffer_write_q[PARTITIONS];
-  logic [2:0]            buffer_read_q[PARTITIONS];
-  logic [2:0]            buffer_count_q[PARTITIONS];
-  logic [63:0]           front_q[PARTITIONS];
-  logic [PARTITIONS-1:0] front_valid_q;
+  assign event_malformed   = !event_control && event_data[57];
+  assign event_fields_high = !event_control && event_data[56];
+  assign event_entry       = {event_malformed,
+                              event_malformed ? event_data[41:40] : {!event_control && event_data[58], event_fields_high},
+                              event_fields_high ? event_data[55:40] : event_data[31:16],
+                              event_data[15:0]};
+
+  bsi_merger_event_queue #(
+      .WIDTH(EVENT_WIDTH)
+  ) u_events (
+      .clk        (clk),
+      .reset      (reset_q),
+      .test_enable(scan_en),
+      .push       (event_valid),
+      .push_entry (event_entry),
+      .pop        (event_pop),
+      .head_valid (event_head_valid),
+      .head_entry (event_head)
+  );
+
+  assign head_close = event_head[34:32] == 3'd0;
+  assign head_pass  = head_close && event_head[24:20] != 5'd0;
+
+  // every status the intake sends must survive its entry unchanged
+  event_fits_entry: assert property (@(posedge clk) disable iff (reset_q)
+      event_valid && !event_control |-> status_record(event_entry) == event_data);
+
+  // Partition buffers
+
+  logic [PARTITIONS-1:0] front_valid;
+  logic [LINK_WIDTH-1:0] front_record[PARTITIONS];
+  logic [PARTITIONS-1:0] front_marker;
   logic [PARTITIONS-1:0] front_pop;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_buffer
-    logic store;
-    logic refill;
+    logic [LINK_WIDTH-1:0] link_record;
 
-    assign store  = link_valid[p] && front_valid_q[p] && !(front_pop[p] && buffer_count_q[p] == 3'd0);
-    assign refill = front_pop[p] || !front_valid_q[p];
+    // marker flag, local range bin, Doppler bin, CUT and S
+    assign link_record = {link_data[p][63:60] == KIND_END_OF_PASS, link_data[p][48:24], link_data[p][21:0]};
 
-    always_ff @(posedge clk) begin
-      if (store) begin
-        buffer_q[p][buffer_write_q[p]] <= link_data[p];
-      end
-      if (refill) begin
-        front_q[p] <= buffer_count_q[p] != 3'd0 ? buffer_q[p][buffer_read_q[p]] : link_data[p];
-      end
-    end
+    bsi_merger_buffer #(
+        .WIDTH(LINK_WIDTH)
+    ) u_buffer (
+        .clk         (clk),
+        .reset       (reset_q),
+        .test_enable (scan_en),
+        .link_valid  (link_valid[p]),
+        .link_record (link_record),
+        .pop         (front_pop[p]),
+        .front_valid (front_valid[p]),
+        .front_record(front_record[p])
+    );
 
-    always_ff @(posedge clk) begin
-      if (reset_q) begin
-        buffer_write_q[p] <= '0;
-        buffer_read_q[p]  <= '0;
-        buffer_count_q[p] <= '0;
-        front_valid_q[p]  <= 1'b0;
-      end else begin
-        if (store) begin
-          buffer_write_q[p] <= buffer_write_q[p] == 3'(MERGER_BUFFER_DEPTH - 2) ? 3'd0 : buffer_write_q[p] + 3'd1;
-        end
-        if (refill && buffer_count_q[p] != 3'd0) begin
-          buffer_read_q[p] <= buffer_read_q[p] == 3'(MERGER_BUFFER_DEPTH - 2) ? 3'd0 : buffer_read_q[p] + 3'd1;
-        end
-        buffer_count_q[p] <= buffer_count_q[p] + {2'd0, store}
-                           - {2'd0, refill && buffer_count_q[p] != 3'd0};
-        if (refill) begin
-          front_valid_q[p] <= buffer_count_q[p] != 3'd0 || link_valid[p];
-        end
-      end
-    end
-
-    // the partition holds eight credits, so a full buffer never receives
-    always_ff @(posedge clk) begin
-      if (!reset_q) begin
-        assert (!(store && buffer_count_q[p] == 3'(MERGER_BUFFER_DEPTH - 1)));
-      end
-    end
+    assign front_marker[p] = front_record[p][LINK_WIDTH-1];
   end
 
   assign link_credit = front_pop;
@@ -140,37 +143,46 @@ module bsi_merger
   logic [12:0]           detections_q;
   logic [PARTITIONS-1:0] finished_q;
   logic [PARTITIONS-1:0] priority_q;
-  logic [PARTITIONS-1:0] front_marker;
   logic [PARTITIONS-1:0] request;
   logic [PARTITIONS-1:0] grant;
+  logic                  all_finished;
   logic                  advance;
   logic                  forward;
   logic                  end_of_beam;
 
-  always_comb begin
-    for (int p = 0; p < PARTITIONS; p++) begin
-      front_marker[p] = front_q[p][63:60] == KIND_END_OF_PASS;
-    end
-  end
-
-  assign request = {PARTITIONS{pass_q}} & front_valid_q & ~front_marker & ~finished_q;
+  assign request      = {PARTITIONS{pass_q}} & front_valid & ~front_marker & ~finished_q;
+  assign all_finished = finished_q == '1;
 
   // round robin: the first request at or above the priority mask, else the first overall
   logic [PARTITIONS-1:0] masked;
   logic [PARTITIONS-1:0] masked_grant;
   logic [PARTITIONS-1:0] plain_grant;
+  logic [PARTITIONS-1:0] priority_next;
 
-  assign masked       = request & priority_q;
-  assign masked_grant = masked & ~(masked - 1'b1);
-  assign plain_grant  = request & ~(request - 1'b1);
-  assign grant        = advance ? (masked != '0 ? masked_grant : plain_grant) : '0;
-  assign forward      = grant != '0;
-  assign end_of_beam  = advance && pass_q && finished_q == '1;
+  assign masked = request & priority_q;
 
-  assign front_pop = grant | ({PARTITIONS{pass_q}} & front_valid_q & front_marker & ~finished_q);
+  // Prefix terms rather than borrow chains keep the arbiter shallow. The next priority mask
+  // (every partition above the winner) comes from the requests, in parallel with the grant.
+  logic [PARTITIONS-1:0] masked_below;
+  logic [PARTITIONS-1:0] request_below;
 
-  assign event_pop = advance && !pass_q && event_head_valid && !(head_close && head_low[24:20] != 5'd0)
-                   || end_of_beam;
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      masked_below[p]  = (masked & PARTITIONS'((1 << p) - 1)) != '0;
+      request_below[p] = (request & PARTITIONS'((1 << p) - 1)) != '0;
+    end
+  end
+
+  assign masked_grant  = masked & ~masked_below;
+  assign plain_grant   = request & ~request_below;
+  assign grant         = advance ? (masked != '0 ? masked_grant : plain_grant) : '0;
+  assign priority_next = masked != '0 ? masked_below : request_below;
+  assign forward       = advance && request != '0;
+  assign end_of_beam = advance && pass_q && all_finished;
+
+  assign front_pop = grant | ({PARTITIONS{pass_q}} & front_valid & front_marker & ~finished_q);
+
+  assign event_pop = advance && !pass_q && event_head_valid && !head_pass || end_of_beam;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -179,7 +191,7 @@ module bsi_merger
       detections_q <= '0;
       priority_q   <= '1;
     end else begin
-      if (!pass_q && event_head_valid && head_close && head_low[24:20] != 5'd0) begin
+      if (!pass_q && event_head_valid && head_pass) begin
         pass_q <= 1'b1;
       end else if (end_of_beam) begin
         pass_q <= 1'b0;
@@ -188,57 +200,65 @@ module bsi_merger
         finished_q   <= '0;
         detections_q <= '0;
       end else begin
-        finished_q   <= finished_q | (front_pop & front_marker);
-        detections_q <= detections_q + {12'd0, forward};
+        finished_q <= finished_q | (front_pop & front_marker);
+        if (forward) begin
+          detections_q <= detections_q + 13'd1;
+        end
       end
       if (forward) begin
-        priority_q <= ~((grant << 1) - 1'b1);
+        priority_q <= priority_next;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!pass_q) begin
-      pass_slot_q   <= head_low[7:4];
-      pass_beam_q   <= head_low[11:8];
-      pass_visits_q <= head_low[24:20];
-    end
+  // pass fields, loaded while idle
+  logic pass_clk;
+
+  bsi_clock_gate u_pass_gate (
+      .clk        (clk),
+      .enable     (!pass_q),
+      .test_enable(scan_en),
+      .gated_clk  (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    pass_slot_q   <= event_head[7:4];
+    pass_beam_q   <= event_head[11:8];
+    pass_visits_q <= event_head[24:20];
   end
 
   assign bank_free_valid = end_of_beam;
   assign bank_free       = pass_slot_q[2:0];
   assign event_credit    = event_pop;
 
-  // Record selection
+  // Record rebuild
 
-  logic        produce;
-  logic [63:0] record;
-  logic [63:0] detection;
+  logic [LINK_WIDTH-2:0] granted;
+  logic [2:0]            granted_partition;
+  logic                  produce;
+  logic [63:0]           record;
 
   always_comb begin
-    detection = '0;
+    granted           = '0;
+    granted_partition = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      detection = detection | ({64{grant[p]}} & front_q[p]);
+      granted           = granted | ({(LINK_WIDTH - 1){grant[p]}} & front_record[p][LINK_WIDTH-2:0]);
+      granted_partition = granted_partition | ({3{grant[p]}} & 3'(p));
     end
   end
 
+  // the selects are registered, so the late grant only reaches the detection fields
   always_comb begin
-    produce = 1'b0;
-    record  = detection;
-    if (forward) begin
-      produce = 1'b1;
-    end else if (end_of_beam) begin
-      produce = 1'b1;
-      record  = {KIND_END_OF_BEAM, pass_slot_q, pass_beam_q, 31'd0, pass_visits_q, 3'd0, detections_q};
-    end else if (event_pop) begin
-      produce = 1'b1;
-      if (head_close) begin
-        record = {KIND_STATUS, STATUS_SLOT_EMPTY, head_low[7:4], head_low[11:8], 48'd0};
-      end else begin
-        record = {KIND_STATUS, head_code, head_fields, 8'd0, head_low};
-      end
+    if (!pass_q) begin
+      record = status_record(event_head);
+    end else if (all_finished) begin
+      record = {KIND_END_OF_BEAM, pass_slot_q, pass_beam_q, 31'd0, pass_visits_q, 3'd0, detections_q};
+    end else begin
+      record = {KIND_DETECTION, pass_slot_q, pass_beam_q, granted_partition, granted[46:22], 2'd0, granted[21:0]};
     end
   end
+
+  assign produce = forward || event_pop;
 
   // Output: merge register, port register and skid register. det_ready only steers the port
   // and skid loads, because it arrives late in the cycle.
@@ -254,6 +274,8 @@ module bsi_merger
   logic        out_load;
   logic        out_next_valid;
   logic [63:0] out_next;
+  logic        merge_clk;
+  logic        skid_clk;
 
   assign advance = !merge_valid_q || !skid_valid_q;
   assign move    = merge_valid_q && !skid_valid_q;
@@ -265,9 +287,17 @@ module bsi_merger
     end else if (advance) begin
       merge_valid_q <= produce;
     end
-    if (advance) begin
-      merge_q <= record;
-    end
+  end
+
+  bsi_clock_gate u_merge_gate (
+      .clk        (clk),
+      .enable     (advance && produce),
+      .test_enable(scan_en),
+      .gated_clk  (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_q <= record;
   end
 
   assign out_load       = take || !out_valid_q;
@@ -287,18 +317,20 @@ module bsi_merger
     end else begin
       skid_valid_q <= move && !out_load;
     end
-    if (!skid_valid_q) begin
-      skid_q <= merge_q;
-    end
+  end
+
+  bsi_clock_gate u_skid_gate (
+      .clk        (clk),
+      .enable     (move),
+      .test_enable(scan_en),
+      .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_q <= merge_q;
   end
 
   assign det_valid = out_valid_q;
   assign det_data  = out_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_q) begin
-      assert (!(event_valid && event_count_q == 5'(EVENT_QUEUE_DEPTH)));
-    end
-  end
 
 endmodule

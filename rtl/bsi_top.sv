@@ -155,6 +155,7 @@ module bsi_top
   bsi_merger u_merger (
       .clk            (clk),
       .run_sync       (run_sync),
+      .scan_en        (scan_en),
       .event_valid    (merger_event_valid),
       .event_control  (east_control),
       .event_data     (east_data),

@@ -7,6 +7,8 @@ rtl/bsi_expected_queue.sv
 rtl/bsi_intake.sv
 rtl/bsi_spine_stream.sv
 rtl/bsi_scheduler.sv
+rtl/bsi_merger_buffer.sv
+rtl/bsi_merger_event_queue.sv
 rtl/bsi_merger.sv
 rtl/bsi_spine_detection.sv
 rtl/bsi_spine_return.sv

@@ -82,14 +82,14 @@ against = "mean"
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_R"
 against = "mean"
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 load_ff = 10
 against = "mean"
 

@@ -81,7 +81,7 @@ set_output_delay {*}$clk_mean -min -20 $halo_outputs
 
 # Scan chains
 # The top's pin budget plus its route from the south edge
-set scan_budget [dict get {func 600 shift 4000 flow 600} $sdc_mode]
+set scan_budget [dict get {func 650 shift 4000 flow 650} $sdc_mode]
 set_input_delay {*}$clk_mean -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$clk_mean -min 0 [get_ports scan_in*]
 set_output_delay {*}$clk_mean -max $scan_budget [get_ports scan_out*]

@@ -94,9 +94,10 @@ set_output_delay {*}$tck_mean -min 0 [get_ports tdo]
 # Crossings and asynchronous inputs
 # clk and tck have no phase relation. Every path between them, and every
 # path from rst_n or trst_n, is bounded at one core period with clock latency
-# ignored, which is far inside the time a synchronizer stage has to settle
+# ignored, so a level crosses in less than one period of either clock
 set crossing_bound 941.18
 set first_stages [get_pins -hierarchical *meta_q*/D]
+set test_register [get_pins -hierarchical *data_shift_q*/D]
 
 # BIST start level, from the test register into its synchronizer in the core domain
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $first_stages
@@ -111,7 +112,6 @@ set_false_path -hold -from [get_clocks clk] -to $first_stages
 # Fail flags into the test register, which captures them only while the
 # synchronized done is high. They change only together with done, so they
 # have been stable for two tck edges by then.
-set test_register [get_pins -hierarchical *data_shift_q*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $test_register
 # The fail flags have no hold check across the asynchronous boundary
 set_false_path -hold -from [get_clocks clk] -to $test_register
