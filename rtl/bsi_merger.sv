@@ -32,7 +32,7 @@ module bsi_merger
     output logic [63:0]           det_data
 );
 
-  localparam int EVENT_WIDTH = 35;
+  localparam int EVENT_WIDTH = 36;
   localparam int LINK_WIDTH = 48;
 
   logic reset_q;
@@ -43,13 +43,14 @@ module bsi_merger
 
   // Event entry format
   //
-  // An entry is a 3-bit tag and a 32-bit payload. A malformed-packet status keeps reason[1:0] in
-  // the tag (reason 4 becomes 0) and bits [31:0] of the offending beat in the payload. Any other
-  // event has tag {0, code[2], code[0]}, so a close is 0. A close keeps its beat bits [31:0], a
-  // dropped dwell or a time-out keeps record bits [55:40] in payload[31:16], and a BIST status
-  // keeps its slot mask in payload[15:0].
+  // An entry is a pass flag, a 3-bit tag and a 32-bit payload. The pass flag marks a close with
+  // accepted visits and saves a compare after the queue's read multiplexer. A malformed-packet
+  // status keeps reason[1:0] in the tag (reason 4 becomes 0) and bits [31:0] of the offending beat
+  // in the payload. Any other event has tag {0, code[2], code[0]}, so a close is 0. A close keeps
+  // its beat bits [31:0], a dropped dwell or a time-out keeps record bits [55:40] in
+  // payload[31:16], and a BIST status keeps its slot mask in payload[15:0].
 
-  function automatic logic [63:0] status_record(input logic [EVENT_WIDTH-1:0] entry);
+  function automatic logic [63:0] status_record(input logic [EVENT_WIDTH-2:0] entry);
     logic [1:0]  tag;
     logic [31:0] payload;
     tag     = entry[33:32];
@@ -73,12 +74,12 @@ module bsi_merger
   logic                   event_pop;
   logic                   event_head_valid;
   logic [EVENT_WIDTH-1:0] event_head;
-  logic                   head_close;
   logic                   head_pass;
 
   assign event_malformed   = !event_control && event_data[57];
   assign event_fields_high = !event_control && event_data[56];
-  assign event_entry       = {event_malformed,
+  assign event_entry       = {event_control && event_data[24:20] != 5'd0,
+                              event_malformed,
                               event_malformed ? event_data[41:40] : {!event_control && event_data[58], event_fields_high},
                               event_fields_high ? event_data[55:40] : event_data[31:16],
                               event_data[15:0]};
@@ -96,12 +97,11 @@ module bsi_merger
       .head_entry (event_head)
   );
 
-  assign head_close = event_head[34:32] == 3'd0;
-  assign head_pass  = head_close && event_head[24:20] != 5'd0;
+  assign head_pass = event_head[EVENT_WIDTH-1];
 
   // every status the intake sends must survive its entry unchanged
   event_fits_entry: assert property (@(posedge clk) disable iff (reset_q)
-      event_valid && !event_control |-> status_record(event_entry) == event_data);
+      event_valid && !event_control |-> status_record(event_entry[EVENT_WIDTH-2:0]) == event_data);
 
   // Partition buffers
 
@@ -153,32 +153,31 @@ module bsi_merger
   assign request      = {PARTITIONS{pass_q}} & front_valid & ~front_marker & ~finished_q;
   assign all_finished = finished_q == '1;
 
-  // round robin: the first request at or above the priority mask, else the first overall
+  // Round robin: the first request at or above the priority mask, else the first overall. Each
+  // partition's term is built from prefix ORs of the requests, so the winner is a few gate levels
+  // from the registers, and the next mask (every partition above the winner) is formed beside it.
   logic [PARTITIONS-1:0] masked;
-  logic [PARTITIONS-1:0] masked_grant;
-  logic [PARTITIONS-1:0] plain_grant;
-  logic [PARTITIONS-1:0] priority_next;
-
-  assign masked = request & priority_q;
-
-  // Prefix terms rather than borrow chains keep the arbiter shallow. The next priority mask
-  // (every partition above the winner) comes from the requests, in parallel with the grant.
+  logic                  masked_any;
   logic [PARTITIONS-1:0] masked_below;
   logic [PARTITIONS-1:0] request_below;
+  logic [PARTITIONS-1:0] winner;
+  logic [PARTITIONS-1:0] priority_next;
+
+  assign masked     = request & priority_q;
+  assign masked_any = masked != '0;
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       masked_below[p]  = (masked & PARTITIONS'((1 << p) - 1)) != '0;
       request_below[p] = (request & PARTITIONS'((1 << p) - 1)) != '0;
+      winner[p]        = request[p] && (priority_q[p] ? !masked_below[p] : !masked_any && !request_below[p]);
     end
   end
 
-  assign masked_grant  = masked & ~masked_below;
-  assign plain_grant   = request & ~request_below;
-  assign grant         = advance ? (masked != '0 ? masked_grant : plain_grant) : '0;
-  assign priority_next = masked != '0 ? masked_below : request_below;
+  assign grant         = advance ? winner : '0;
+  assign priority_next = masked_any ? masked_below : request_below;
   assign forward       = advance && request != '0;
-  assign end_of_beam = advance && pass_q && all_finished;
+  assign end_of_beam   = advance && pass_q && all_finished;
 
   assign front_pop = grant | ({PARTITIONS{pass_q}} & front_valid & front_marker & ~finished_q);
 
@@ -242,15 +241,16 @@ module bsi_merger
     granted           = '0;
     granted_partition = '0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      granted           = granted | ({(LINK_WIDTH - 1){grant[p]}} & front_record[p][LINK_WIDTH-2:0]);
-      granted_partition = granted_partition | ({3{grant[p]}} & 3'(p));
+      granted           = granted | ({(LINK_WIDTH - 1){winner[p]}} & front_record[p][LINK_WIDTH-2:0]);
+      granted_partition = granted_partition | ({3{winner[p]}} & 3'(p));
     end
   end
 
-  // the selects are registered, so the late grant only reaches the detection fields
+  // The selects are registered, so the late winner only reaches the detection fields. The fields
+  // are taken from the winner before advance gates it, because merge_q loads only on advance.
   always_comb begin
     if (!pass_q) begin
-      record = status_record(event_head);
+      record = status_record(event_head[EVENT_WIDTH-2:0]);
     end else if (all_finished) begin
       record = {KIND_END_OF_BEAM, pass_slot_q, pass_beam_q, 31'd0, pass_visits_q, 3'd0, detections_q};
     end else begin

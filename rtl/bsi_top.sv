@@ -265,6 +265,11 @@ module bsi_top
   logic         partition_in_credit[PARTITIONS];
   logic         partition_det_valid[PARTITIONS];
   logic [63:0]  partition_det_data[PARTITIONS];
+
+  // Link bits that the partition always drives 0 (detection kinds 0x1 and 0x4, bits 23:22,
+  // and the halo beat above its Doppler index) get no spine register.
+  localparam logic [63:0] DETECTION_LINK_BITS = 64'h5FFF_FFFF_FF3F_FFFF;
+  localparam logic [63:0] HALO_LINK_BITS = 64'h000F_FFFF_FFFF_FFFF;
   logic         partition_det_credit[PARTITIONS];
   logic         partition_bist_start[PARTITIONS];
   logic         partition_bist_done[PARTITIONS];
@@ -291,7 +296,7 @@ module bsi_top
         .in_data         (partition_in_data[p]),
         .in_credit       (partition_in_credit[p]),
         .det_valid       (partition_det_valid[p]),
-        .det_data        (partition_det_data[p]),
+        .det_data        (partition_det_data[p] & DETECTION_LINK_BITS),
         .det_credit      (partition_det_credit[p]),
         .bist_start      (partition_bist_start[p]),
         .bist_done       (partition_bist_done[p]),
@@ -318,13 +323,13 @@ module bsi_top
       .clk             (clk),
       .run_sync        (run_sync),
       .upper_out_valid (halo_up_valid[3]),
-      .upper_out_data  (halo_up_data[3]),
+      .upper_out_data  (halo_up_data[3] & HALO_LINK_BITS),
       .upper_out_credit(halo_up_credit[3]),
       .upper_in_valid  (row_end_down_valid),
       .upper_in_data   (row_end_down_data),
       .upper_in_credit (row_end_down_credit),
       .lower_out_valid (halo_down_valid[4]),
-      .lower_out_data  (halo_down_data[4]),
+      .lower_out_data  (halo_down_data[4] & HALO_LINK_BITS),
       .lower_out_credit(halo_down_credit[4]),
       .lower_in_valid  (row_end_up_valid),
       .lower_in_data   (row_end_up_data),
@@ -362,7 +367,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[7:0]),
-      .scan_out          (scan_out[7:0]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[0]),
       .bist_done         (partition_bist_done[0]),
       .bist_fail         (partition_bist_fail[0])
@@ -395,7 +400,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[15:8]),
-      .scan_out          (scan_out[15:8]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[1]),
       .bist_done         (partition_bist_done[1]),
       .bist_fail         (partition_bist_fail[1])
@@ -427,7 +432,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[23:16]),
-      .scan_out          (scan_out[23:16]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[2]),
       .bist_done         (partition_bist_done[2]),
       .bist_fail         (partition_bist_fail[2])
@@ -459,7 +464,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[31:24]),
-      .scan_out          (scan_out[31:24]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[3]),
       .bist_done         (partition_bist_done[3]),
       .bist_fail         (partition_bist_fail[3])
@@ -491,7 +496,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[39:32]),
-      .scan_out          (scan_out[39:32]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[4]),
       .bist_done         (partition_bist_done[4]),
       .bist_fail         (partition_bist_fail[4])
@@ -523,7 +528,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[47:40]),
-      .scan_out          (scan_out[47:40]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[5]),
       .bist_done         (partition_bist_done[5]),
       .bist_fail         (partition_bist_fail[5])
@@ -555,7 +560,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[55:48]),
-      .scan_out          (scan_out[55:48]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[6]),
       .bist_done         (partition_bist_done[6]),
       .bist_fail         (partition_bist_fail[6])
@@ -588,13 +593,15 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[63:56]),
-      .scan_out          (scan_out[63:56]),
+      .scan_out          (),
       .bist_start        (partition_bist_start[7]),
       .bist_done         (partition_bist_done[7]),
       .bist_fail         (partition_bist_fail[7])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign scan_out[67:64] = 4'd0;
+  // Chains are stitched in the flow; until then every scan output is tied low, the
+  // partitions' own included, so that no port is timed through a view without arcs
+  assign scan_out = 68'd0;
 
 endmodule

@@ -14,7 +14,7 @@ model = ["tb/fakeram_256x64.sv"]
 name = "bsi_partition"
 lef = "build/bsi_partition/views/bsi_partition.lef"
 gds = "build/bsi_partition/6_final.gds"
-lib = { slow = "build/bsi_partition/views/bsi_partition_SS.lib", typical = "build/bsi_partition/views/bsi_partition_TT.lib", fast = "build/bsi_partition/views/bsi_partition_FF.lib" }
+lib = { slow = "build/bsi_partition/views/bsi_partition_ss.lib", typical = "build/bsi_partition/views/bsi_partition_tt.lib", fast = "build/bsi_partition/views/bsi_partition_ff.lib" }
 
 [power]
 workload = "test=workload"

@@ -1,0 +1,39 @@
+# Delphinus-BSI: RTL checks, flow and sign-off
+
+SHELL := /bin/bash
+THREADS ?= 8
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+
+.PHONY: ci model-test function early floorplan-check signoff-partition signoff-top signoff clean
+
+# Everything that CI runs, in order
+ci: model-test function ci-flow early floorplan-check
+
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+function:
+	$(SIGNOFF) run signoff/bsi_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bsi_top.function
+	$(SIGNOFF) run signoff/bsi_partition.toml --only lock,design,bench --out build/ci/bsi_partition.function
+
+ci-flow: bsi_partition-place bsi_partition-views bsi_top-synth
+
+early:
+	$(SIGNOFF) run signoff/bsi_partition.toml --early $(PARTITION)/4_place.odb --out build/ci/bsi_partition.early
+	$(SIGNOFF) run signoff/bsi_top.toml --early $(TOP)/1_synth.v --out build/ci/bsi_top.early
+
+floorplan-check: check-floorplan
+
+# Full sign-off of both levels, partition first
+signoff-partition: bsi_partition-place
+	$(SIGNOFF) run signoff/bsi_partition.toml -j $(THREADS)
+
+signoff-top: bsi_top-place signoff-partition
+	$(SIGNOFF) run signoff/bsi_top.toml -j $(THREADS)
+
+signoff: signoff-partition signoff-top
+
+clean:
+	rm -rf build/*

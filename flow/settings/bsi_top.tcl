@@ -1,0 +1,66 @@
+# Top settings, by stage
+
+# Synthesis
+set synth_file_lists {rtl/partition.f rtl/top.f}
+set synth_black_boxes {bsi_partition}
+set synth_vts {LVT RVT}
+set synth_vt_tags {L R}
+set synth_keep_cost 500
+set synth_clock_period 941
+# The test port keeps its asynchronous reset, so the top may use DFFASRHQNx1
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# Floorplan
+# Channels and the spine are an odd number of half tracks, as the partition
+# is, so that both orientations of the partition keep their pins on track
+set partition_master bsi_partition
+set partition_channel 9.984
+set spine_height 40.008
+set east_column 10.008
+set south_row {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+set north_row {u_partition_7 u_partition_6 u_partition_5 u_partition_4}
+set macro_row_halo 1.08
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_depth 0.24
+# Edge, the place along it (the spine, channel 0 to 2 from the west, or the
+# east column) and pins in order. Scan chain 8p+c belongs to partition p, so
+# each chain's ports sit in the channel next to its partition.
+proc scan_ports {ranges} {
+  set names {}
+  foreach {first last} $ranges {
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+  }
+  return $names
+}
+set pin_groups [list \
+  west spine {stream_valid stream_ready stream_data[*]} \
+  east spine {det_valid det_ready det_data[*] beam_valid beam_ready beam_id[*]} \
+  south channel_1 {tck tms tdi rst_n clk scan_en test_mode trst_n tdo} \
+  south channel_0 [scan_ports {0 15 48 63}] \
+  south channel_2 [scan_ports {16 47}] \
+  south column [scan_ports {64 67}]]
+set signal_layers {M1 M7}
+
+# Power grid
+# Bumps sit on a 50 um checkerboard centred on the die. Each lands on seven
+# 2 um M9 fingers, which are the only supply pins. M8 straps run under the
+# fingers and over the partitions' M7 straps, and M9 straps between the bump
+# columns tie the M8 straps together.
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
+set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 2.0}
+set m9_strap {width 2.0 spacing 3.0 pitch 50.0}
+set bump_pitch 50.0
+set bump_size 20.0
+set finger_width 2.0
+set finger_pitch 3.0
+set m8_m9_cut_pitch 0.114
+
+# Placement
+set place_density 0.55
+set place_views [dict create SS [file join $root_dir build bsi_partition views bsi_partition_ss.lib]]
