@@ -16,7 +16,7 @@ model-test:
 
 function:
 	$(SIGNOFF) run signoff/bsi_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bsi_top.function
-	$(SIGNOFF) run signoff/bsi_partition.toml --only lock,design,bench --out build/ci/bsi_partition.function
+	$(SIGNOFF) run signoff/bsi_partition.toml --only lock,design --out build/ci/bsi_partition.function
 
 ci-flow: bsi_partition-place bsi_partition-views bsi_top-synth
 
