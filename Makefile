@@ -18,7 +18,7 @@ function:
 	$(SIGNOFF) run signoff/bsi_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bsi_top.function
 	$(SIGNOFF) run signoff/bsi_partition.toml --only lock,design --out build/ci/bsi_partition.function
 
-ci-flow: bsi_partition-place bsi_partition-views bsi_top-synth
+ci-flow: bsi_partition-place bsi_top-synth
 
 early:
 	$(SIGNOFF) run signoff/bsi_partition.toml --early $(PARTITION)/4_place.odb --out build/ci/bsi_partition.early
@@ -27,11 +27,11 @@ early:
 floorplan-check: check-floorplan
 
 # Full sign-off of both levels, partition first
-signoff-partition: bsi_partition-place
-	$(SIGNOFF) run signoff/bsi_partition.toml -j $(THREADS)
+signoff-partition: bsi_partition-gds bsi_partition-views
+	$(SIGNOFF) run signoff/bsi_partition.toml -j $(THREADS) --out build/signoff/bsi_partition
 
-signoff-top: bsi_top-place signoff-partition
-	$(SIGNOFF) run signoff/bsi_top.toml -j $(THREADS)
+signoff-top: bsi_top-gds signoff-partition
+	$(SIGNOFF) run signoff/bsi_top.toml -j $(THREADS) --out build/signoff/bsi_top
 
 signoff: signoff-partition signoff-top
 

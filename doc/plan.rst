@@ -373,8 +373,7 @@ computes it from the synthesized netlist and keeps the die at 2:1 with a margin 
 core, which for the estimate gives a core of about 199 × 98 um in a die of about 203 × 103 um. The
 result is then pinned in the partition settings.
 
-.. list-table:: Partition outline, measured (filled in from the first full-size partition synthesis
-   and its floorplan stage, as recorded in runs/)
+.. list-table:: Partition outline, measured at ``CFAR_LANES`` = 2 (``make bsi_partition-floorplan``)
    :header-rows: 1
 
    * - Item
@@ -382,22 +381,22 @@ result is then pinned in the partition settings.
      - Measured
    * - Cell area, flops at scan size (um²)
      - 5,300
-     - not yet run
+     - 6,243
    * - Flops
      - 8,000 to 9,000
-     - not yet run
+     - 9,339
    * - Bank area (um²)
      - 5,618
-     - not yet run
+     - 5,618
    * - Core (um)
      - about 199 × 98
-     - not yet run
+     - 207.576 × 102.06
    * - Die (um)
      - about 203 × 103
-     - not yet run
+     - 211.896 × 106.392
    * - Utilization, cells and banks over the core
      - 56%
-     - not yet run
+     - 55.98%
 
 The eight banks stand upright in one row along the outer long edge, which is south in R0. Their signal
 pins (139 of them, on M4) are all on one 42 um edge, so the banks are placed in mirrored pairs, MY on
@@ -760,8 +759,7 @@ buffers stay about the same. The first synthesis counts the cells at L = 4, the 
 ``CFAR_LANES`` is then set within 2 to 4 to the value that comes nearest 25,000 cells. Every choice
 keeps up with the dwell rate (see CFAR pass).
 
-.. list-table:: Partition size by lane count, measured (filled in from the first full-size partition
-   synthesis, as recorded in runs/)
+.. list-table:: Partition size by lane count, from ``make bsi_partition-lanes`` (Yosys, SS mapping)
    :header-rows: 1
 
    * - ``CFAR_LANES``
@@ -769,14 +767,19 @@ keeps up with the dwell rate (see CFAR pass).
      - Flops
      - Cell area, flops at scan size (um²)
    * - 2
-     - not yet run
-     - not yet run
-     - not yet run
+     - 38,495
+     - 9,339
+     - 6,129
    * - 3
-     - not yet run
-     - not yet run
-     - not yet run
+     - 41,117
+     - 9,612
+     - 6,493
    * - 4
-     - not yet run
-     - not yet run
-     - not yet run
+     - 43,956
+     - 9,861
+     - 6,881
+
+Every setting is far above the estimate of 25,000, because the column buffer, the halo rows and the
+per-bank staging registers are larger than the estimate allowed for. L = 2 comes nearest, so
+``CFAR_LANES`` is 2. Its pass of 320 cycles still leaves over a third of each dwell free. The outline
+is derived from the L = 2 netlist (211.896 by 106.392 um at 56%).

@@ -125,7 +125,7 @@ cycle), which leaves the rest of the cycle to the route from the south edge and 
 Partition ports
 ---------------
 
-Every partition port except ``part_index`` is registered inside the partition, and every top
+Every partition port is registered inside the partition, and every top
 register that drives or receives a partition port sits in the spine next to that port. A link
 across the boundary is therefore one register-to-register path with a short wire. The budgets
 split each such path between the two sides so that each side closes on its own and the flat path
@@ -224,9 +224,8 @@ In ``flow``, ``scan_en`` and ``test_mode`` are timed like the spine-side ports (
 partition, 0 ps at the top's pins), so that the distribution trees of both levels fit one cycle.
 Sign-off holds both by case analysis, so these figures bind only the implementation.
 
-``part_index`` is tied off at the top for each instance and never changes. It is not registered, so
-it is bounded by a maximum delay of one period from the port with no hold check, and listed as a
-static crossing.
+``part_index`` is tied off at the top for each instance and never changes. It is registered in the
+CFAR engine and takes the spine-side budget like any other input, so it needs no exception.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -270,7 +269,7 @@ All budgets count from the partition's mean clock arrival. Inputs are driven by
      -
      - ``flow``
    * - ``part_index``
-     - at most 941.18 ps, no hold check
+     - 0, 470 ps
      -
      - all
 

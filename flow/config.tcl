@@ -92,10 +92,41 @@ proc read_level_sdc {built} {
 
 proc check_constraints {} {
   utl::teeStringBegin
-  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
   set messages [utl::teeStringEnd]
   if {[string trim $messages] ne ""} {
-    error "check_setup found unconstrained or unclocked logic"
+    error "check_setup found unclocked logic, a loop or a bad generated clock"
+  }
+
+  # An endpoint that only an asynchronous input reaches has no setup check,
+  # but its set_max_delay still bounds it. Only endpoints with no finite
+  # required time anywhere count as untimed.
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set messages [utl::teeStringEnd]
+  set untimed {}
+  foreach line [split $messages "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set paths {}
+    if {$pin ne ""} {
+      set paths [find_timing_paths -to $pin -path_delay max -unconstrained]
+    }
+    set bounded 0
+    foreach path $paths {
+      if {[$path slack] < 1e20} {
+        set bounded 1
+      }
+    }
+    if {!$bounded} {
+      lappend untimed $name
+    }
+  }
+  if {[llength $untimed] > 0} {
+    error "untimed endpoints: [join [lrange $untimed 0 9] { }]"
   }
 }
 
@@ -139,6 +170,36 @@ proc check_supplies {} {
       error "$net is not connected throughout: $result"
     }
   }
+}
+
+# Cells, area, SLVT share and slack, written beside the stage database
+proc report_stage_figures {stage} {
+  global build_dir
+  set cells 0
+  set slvt 0
+  set cell_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    incr cells
+    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set handle [open $build_dir/${stage}_report.txt w]
+  puts $handle [format "cells %d" $cells]
+  puts $handle [format "cell_area_um2 %.1f" $cell_area]
+  puts $handle [format "slvt_cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
+  puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $handle [format "hold_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  close $handle
+  report_design_area
+  report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build_dir/${stage}_paths.txt
+  report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded >> $build_dir/${stage}_paths.txt
+  puts [exec cat $build_dir/${stage}_report.txt]
 }
 
 proc write_stage {name} {

@@ -8,17 +8,65 @@ CFAR_LANES ?=
 FLOW := flow
 PARTITION := build/bsi_partition
 TOP := build/bsi_top
+STAMPS := build/stamps
 
 rtl_files = $(if $(wildcard $(1)),$(shell sed -e 's/[#].*//' -e '/^[ \t]*$$/d' -e '/^\/\//d' $(1)))
 PARTITION_RTL := $(call rtl_files,rtl/partition.f)
 TOP_RTL := $(call rtl_files,rtl/top.f)
 
 run_openroad = LEVEL=$(1) THREADS=$(THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-	-log $(2).log $(FLOW)/$(3) > /dev/null
+	-log $(2).log $(FLOW)/$(3) > $(2).out 2>&1 || { tail -5 $(2).out; exit 1; }
 run_yosys = LEVEL=$(1) $(YOSYS) -q -l $(2).log -c $(FLOW)/synth.tcl
 
+# Content stamps
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a fresh checkout gives every file a new date. Each stamp holds the
+# hash of a stage's scripts, constraints and its own section of the level's
+# settings (the lines under the heading that follows a blank line).
+settings_section = awk -v want='\# $(2)' 'previous == "" && /^\# / {section = $$$$0} {previous = $$$$0} section == want' \
+	$(FLOW)/settings/$(1).tcl
+
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,NAME,COMMAND): COMMAND prints the content to hash
+define stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@set -o pipefail; { $(2); } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+stage_inputs = cat $(FLOW)/config.tcl $(FLOW)/sdc/$(1).sdc $(addprefix $(FLOW)/,$(3)); $(call settings_section,$(1),$(2))
+
+$(eval $(call stamp,bsi_partition-synth,cat rtl/partition.f $(PARTITION_RTL) $(FLOW)/synth.tcl; \
+	$(call settings_section,bsi_partition,Synthesis)))
+$(eval $(call stamp,bsi_partition-floorplan,$(call stage_inputs,bsi_partition,Floorplan,floorplan_partition.tcl \
+	settings/bsi_partition_outline.tcl)))
+$(eval $(call stamp,bsi_partition-pdn,$(call stage_inputs,bsi_partition,Power grid,pdn_partition.tcl)))
+$(eval $(call stamp,bsi_partition-place,$(call stage_inputs,bsi_partition,Placement,place.tcl)))
+$(eval $(call stamp,bsi_partition-cts,$(call stage_inputs,bsi_partition,Clock tree,cts.tcl)))
+$(eval $(call stamp,bsi_partition-grt,$(call stage_inputs,bsi_partition,Routing,grt.tcl)))
+$(eval $(call stamp,bsi_partition-drt,$(call stage_inputs,bsi_partition,Routing,drt.tcl)))
+$(eval $(call stamp,bsi_partition-final,$(call stage_inputs,bsi_partition,Routing,final.tcl)))
+$(eval $(call stamp,bsi_partition-gds,cat $(FLOW)/gds.sh))
+$(eval $(call stamp,bsi_partition-views,cat $(FLOW)/config.tcl $(FLOW)/sdc/bsi_partition.sdc $(FLOW)/views.tcl; echo $(VIEW_STAGE)))
+
+$(eval $(call stamp,bsi_top-synth,cat rtl/partition.f rtl/top.f $(TOP_RTL) $(FLOW)/synth.tcl; \
+	$(call settings_section,bsi_top,Synthesis)))
+$(eval $(call stamp,bsi_top-floorplan,$(call stage_inputs,bsi_top,Floorplan,floorplan_top.tcl)))
+$(eval $(call stamp,bsi_top-pdn,$(call stage_inputs,bsi_top,Power grid,pdn_top.tcl)))
+$(eval $(call stamp,bsi_top-place,$(call stage_inputs,bsi_top,Placement,place.tcl)))
+$(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl)))
+$(eval $(call stamp,bsi_top-grt,$(call stage_inputs,bsi_top,Routing,grt.tcl)))
+$(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
+$(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Routing,final.tcl)))
+$(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
+
 .PHONY: bsi_partition-synth bsi_partition-floorplan bsi_partition-pdn bsi_partition-place bsi_partition-views
+.PHONY: bsi_partition-cts bsi_partition-grt bsi_partition-route bsi_partition-final bsi_partition-gds
 .PHONY: bsi_top-synth bsi_top-floorplan bsi_top-pdn bsi_top-place
+.PHONY: bsi_top-cts bsi_top-grt bsi_top-route bsi_top-final bsi_top-gds
 .PHONY: bsi_partition-lanes layout-images check-floorplan flow-clean
 
 # Partition
@@ -26,27 +74,49 @@ bsi_partition-synth: $(PARTITION)/1_synth.v
 bsi_partition-floorplan: $(PARTITION)/2_floorplan.odb
 bsi_partition-pdn: $(PARTITION)/3_pdn.odb
 bsi_partition-place: $(PARTITION)/4_place.odb
+bsi_partition-cts: $(PARTITION)/5_cts.odb
+bsi_partition-grt: $(PARTITION)/5_1_grt.odb
+bsi_partition-route: $(PARTITION)/5_2_route.odb
+bsi_partition-final: $(PARTITION)/6_final.odb
+bsi_partition-gds: $(PARTITION)/6_final.gds
 bsi_partition-views: $(PARTITION)/views/bsi_partition.lef
 
-$(PARTITION)/1_synth.v: rtl/partition.f $(PARTITION_RTL) $(FLOW)/synth.tcl $(FLOW)/settings/bsi_partition.tcl
+$(PARTITION)/1_synth.v: $(STAMPS)/bsi_partition-synth
 	mkdir -p $(PARTITION)
 	$(call run_yosys,bsi_partition,$(PARTITION)/synth)
 
-$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(FLOW)/floorplan_partition.tcl $(FLOW)/config.tcl \
-		$(FLOW)/settings/bsi_partition.tcl $(wildcard $(FLOW)/settings/bsi_partition_outline.tcl) $(FLOW)/sdc/bsi_partition.sdc
+$(PARTITION)/2_floorplan.odb: $(PARTITION)/1_synth.v $(STAMPS)/bsi_partition-floorplan
 	$(call run_openroad,bsi_partition,$(PARTITION)/floorplan,floorplan_partition.tcl)
 
-$(PARTITION)/3_pdn.odb: $(PARTITION)/2_floorplan.odb $(FLOW)/pdn_partition.tcl
+$(PARTITION)/3_pdn.odb: $(PARTITION)/2_floorplan.odb $(STAMPS)/bsi_partition-pdn
 	$(call run_openroad,bsi_partition,$(PARTITION)/pdn,pdn_partition.tcl)
 
-$(PARTITION)/4_place.odb: $(PARTITION)/3_pdn.odb $(FLOW)/place.tcl
+$(PARTITION)/4_place.odb: $(PARTITION)/3_pdn.odb $(STAMPS)/bsi_partition-place
 	$(call run_openroad,bsi_partition,$(PARTITION)/place,place.tcl)
 
-# One session per corner, so that each view has its own corner's delays
-$(PARTITION)/views/bsi_partition.lef: $(PARTITION)/4_place.odb $(FLOW)/views.tcl
+$(PARTITION)/5_cts.odb: $(PARTITION)/4_place.odb $(STAMPS)/bsi_partition-cts
+	$(call run_openroad,bsi_partition,$(PARTITION)/cts,cts.tcl)
+
+$(PARTITION)/5_1_grt.odb: $(PARTITION)/5_cts.odb $(STAMPS)/bsi_partition-grt
+	$(call run_openroad,bsi_partition,$(PARTITION)/grt,grt.tcl)
+
+$(PARTITION)/5_2_route.odb: $(PARTITION)/5_1_grt.odb $(STAMPS)/bsi_partition-drt
+	$(call run_openroad,bsi_partition,$(PARTITION)/drt,drt.tcl)
+
+$(PARTITION)/6_final.odb: $(PARTITION)/5_2_route.odb $(STAMPS)/bsi_partition-final
+	$(call run_openroad,bsi_partition,$(PARTITION)/final,final.tcl)
+
+$(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb $(STAMPS)/bsi_partition-gds
+	$(FLOW)/gds.sh bsi_partition
+
+# Views for the top, one session per corner, so that each view has its own
+# corner's delays. VIEW_STAGE=4_place gives early views from the placed
+# partition; the top is finished on views of the routed one.
+VIEW_STAGE ?= 6_final
+$(PARTITION)/views/bsi_partition.lef: $(PARTITION)/$(VIEW_STAGE).odb $(STAMPS)/bsi_partition-views
 	mkdir -p $(PARTITION)/views
 	for corner in SS FF TT; do \
-		CORNER=$$corner $(call run_openroad,bsi_partition,$(PARTITION)/views/$$corner,views.tcl) || exit 1; \
+		VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner $(call run_openroad,bsi_partition,$(PARTITION)/views/$$corner,views.tcl) || exit 1; \
 	done
 
 # Cell counts at each CFAR_LANES setting, outside the build
@@ -65,20 +135,39 @@ bsi_top-synth: $(TOP)/1_synth.v
 bsi_top-floorplan: $(TOP)/2_floorplan.odb
 bsi_top-pdn: $(TOP)/3_pdn.odb
 bsi_top-place: $(TOP)/4_place.odb
+bsi_top-cts: $(TOP)/5_cts.odb
+bsi_top-grt: $(TOP)/5_1_grt.odb
+bsi_top-route: $(TOP)/5_2_route.odb
+bsi_top-final: $(TOP)/6_final.odb
+bsi_top-gds: $(TOP)/6_final.gds
 
-$(TOP)/1_synth.v: rtl/partition.f rtl/top.f $(PARTITION_RTL) $(TOP_RTL) $(FLOW)/synth.tcl $(FLOW)/settings/bsi_top.tcl
+$(TOP)/1_synth.v: $(STAMPS)/bsi_top-synth
 	mkdir -p $(TOP)
 	$(call run_yosys,bsi_top,$(TOP)/synth)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PARTITION)/views/bsi_partition.lef $(FLOW)/floorplan_top.tcl \
-		$(FLOW)/config.tcl $(FLOW)/settings/bsi_top.tcl $(FLOW)/sdc/bsi_top.sdc
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PARTITION)/views/bsi_partition.lef $(STAMPS)/bsi_top-floorplan
 	$(call run_openroad,bsi_top,$(TOP)/floorplan,floorplan_top.tcl)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(FLOW)/pdn_top.tcl
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(STAMPS)/bsi_top-pdn
 	$(call run_openroad,bsi_top,$(TOP)/pdn,pdn_top.tcl)
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(FLOW)/place.tcl
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(STAMPS)/bsi_top-place
 	$(call run_openroad,bsi_top,$(TOP)/place,place.tcl)
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(STAMPS)/bsi_top-cts
+	$(call run_openroad,bsi_top,$(TOP)/cts,cts.tcl)
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb $(STAMPS)/bsi_top-grt
+	$(call run_openroad,bsi_top,$(TOP)/grt,grt.tcl)
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/bsi_top-drt
+	$(call run_openroad,bsi_top,$(TOP)/drt,drt.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(STAMPS)/bsi_top-final
+	$(call run_openroad,bsi_top,$(TOP)/final,final.tcl)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_top-gds
+	$(FLOW)/gds.sh bsi_top $(PARTITION)/6_final.gds
 
 # Pictures and checks
 layout-images: $(PARTITION)/layout.png $(TOP)/layout.png
@@ -90,4 +179,4 @@ check-floorplan: $(PARTITION)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-clean:
-	rm -rf $(PARTITION) $(TOP)
+	rm -rf $(PARTITION) $(TOP) $(STAMPS)

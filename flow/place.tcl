@@ -32,31 +32,5 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Reports
-set report $build_dir/place_report.txt
-set handle [open $report w]
-set cells 0
-set slvt 0
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  incr cells
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-puts $handle [format "cells %d" $cells]
-puts $handle [format "cell_area_um2 %.1f" $cell_area]
-puts $handle [format "slvt_cells %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
-puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $handle [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-close $handle
-report_design_area
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build_dir/place_paths.txt
-report_design_area >> $report
-exec cat $report
-
+report_stage_figures place
 write_stage 4_place

@@ -4,15 +4,21 @@ source [file join [file dirname [info script]] config.tcl]
 suppress_message STA 1212
 set corner $::env(CORNER)
 set name [string tolower $corner]
-read_db $build_dir/4_place.odb
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $build_dir/$stage.odb
 read_corner_libs $corner
 
 # The model leaves out the input drivers, which would otherwise add the
 # driver's delay to every arc that the top then times again
 set ::env(SDC_DRIVING_CELLS) 0
-read_level_sdc 0
-set_layer_parasitics
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+  read_level_sdc 1
+  read_spef $build_dir/6_final.spef
+} else {
+  read_level_sdc 0
+  set_layer_parasitics
+  estimate_parasitics -placement
+}
 
 file mkdir $build_dir/views
 set in_obstruction 0

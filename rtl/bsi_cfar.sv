@@ -5,7 +5,7 @@
 // FIFO, followed by the end-of-pass marker. A detection that finds the FIFO full stalls the whole
 // compute pipeline, the column buffer then stops, and with it the bank reads.
 module bsi_cfar #(
-    parameter int CFAR_LANES = 4
+    parameter int CFAR_LANES = 2
 ) (
     input  logic        clk,
     input  logic        reset,
@@ -48,11 +48,15 @@ module bsi_cfar #(
     return int'(phase) * CFAR_LANES + lane < 4;
   endfunction
 
+  // The partition's place in the row is a strap tied at the top. It is
+  // registered here so that no path starts at the port.
   logic lo_tied;
   logic hi_tied;
 
-  assign lo_tied = part_index == 3'd0;
-  assign hi_tied = part_index == 3'd7;
+  always_ff @(posedge clk) begin
+    lo_tied <= part_index == 3'd0;
+    hi_tied <= part_index == 3'd7;
+  end
 
   // pass queue and the running pass
   logic queue_not_empty;

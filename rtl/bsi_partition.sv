@@ -1,6 +1,6 @@
 // Partition of 32 range bins: input FIFO, integrator, banks, BIST and CFAR engine
 module bsi_partition #(
-    parameter int CFAR_LANES = 4
+    parameter int CFAR_LANES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,

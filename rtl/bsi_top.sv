@@ -367,7 +367,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[7:0]),
-      .scan_out          (),
+      .scan_out          (scan_out[7:0]),
       .bist_start        (partition_bist_start[0]),
       .bist_done         (partition_bist_done[0]),
       .bist_fail         (partition_bist_fail[0])
@@ -400,7 +400,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[15:8]),
-      .scan_out          (),
+      .scan_out          (scan_out[15:8]),
       .bist_start        (partition_bist_start[1]),
       .bist_done         (partition_bist_done[1]),
       .bist_fail         (partition_bist_fail[1])
@@ -432,7 +432,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[23:16]),
-      .scan_out          (),
+      .scan_out          (scan_out[23:16]),
       .bist_start        (partition_bist_start[2]),
       .bist_done         (partition_bist_done[2]),
       .bist_fail         (partition_bist_fail[2])
@@ -464,7 +464,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[31:24]),
-      .scan_out          (),
+      .scan_out          (scan_out[31:24]),
       .bist_start        (partition_bist_start[3]),
       .bist_done         (partition_bist_done[3]),
       .bist_fail         (partition_bist_fail[3])
@@ -496,7 +496,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[39:32]),
-      .scan_out          (),
+      .scan_out          (scan_out[39:32]),
       .bist_start        (partition_bist_start[4]),
       .bist_done         (partition_bist_done[4]),
       .bist_fail         (partition_bist_fail[4])
@@ -528,7 +528,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[47:40]),
-      .scan_out          (),
+      .scan_out          (scan_out[47:40]),
       .bist_start        (partition_bist_start[5]),
       .bist_done         (partition_bist_done[5]),
       .bist_fail         (partition_bist_fail[5])
@@ -560,7 +560,7 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[55:48]),
-      .scan_out          (),
+      .scan_out          (scan_out[55:48]),
       .bist_start        (partition_bist_start[6]),
       .bist_done         (partition_bist_done[6]),
       .bist_fail         (partition_bist_fail[6])
@@ -593,15 +593,14 @@ module bsi_top
       .scan_en           (scan_en),
       .test_mode         (test_mode),
       .scan_in           (scan_in[63:56]),
-      .scan_out          (),
+      .scan_out          (scan_out[63:56]),
       .bist_start        (partition_bist_start[7]),
       .bist_done         (partition_bist_done[7]),
       .bist_fail         (partition_bist_fail[7])
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Chains are stitched in the flow; until then every scan output is tied low, the
-  // partitions' own included, so that no port is timed through a view without arcs
-  assign scan_out = 68'd0;
+  // The top's own chains are stitched in the flow, which replaces these ties
+  assign scan_out[67:64] = 4'd0;
 
 endmodule

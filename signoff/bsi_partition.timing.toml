@@ -14,9 +14,12 @@ vars = { SDC_MODE = "shift" }
 name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 
+# Strap, tied at the top and registered at the port
 [[timing.port]]
 name = "part_index*"
+input_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
+against = "mean"
 
 # Spine side: half the cycle each way to a register in the spine
 [[timing.port]]
@@ -92,8 +95,3 @@ modes = ["func"]
 output_ns = [0.0, 0.650]
 load_ff = 10
 against = "mean"
-
-[[crossing]]
-scheme = "static"
-from = ["part_index"]
-reason = "strap tied off at the top for each instance; it never changes while the clock runs"

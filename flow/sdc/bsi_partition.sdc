@@ -94,9 +94,5 @@ if {$sdc_mode eq "flow"} {
 }
 
 # Strap
-# part_index is tied off at the top and never changes, so its paths need no
-# single-cycle timing. We still bound them at one functional period so that
-# every path stays constrained.
-set_max_delay 941.18 -ignore_clock_latency -from [get_ports part_index*]
-# A tied strap has no hold check
-set_false_path -hold -from [get_ports part_index*]
+set_input_delay {*}$clk_mean -max 470 [get_ports part_index*]
+set_input_delay {*}$clk_mean -min 0 [get_ports part_index*]

@@ -48,3 +48,20 @@ set supply_pin_layer M7
 # Placement
 set place_density 0.55
 set place_views {}
+
+# Clock tree
+# LVT buffers, like the flops, keep the insertion delay short
+set timing_views {}
+set clock_layers M4-M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# Flat timing of the hierarchy reads hold a few ps worse than the block alone
+set hold_margin 10
+
+# Routing
+set signal_route_layers {M2 M6}
+set route_adjustment 0.25
+set route_layer_adjustments {}
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

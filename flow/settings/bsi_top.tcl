@@ -64,3 +64,20 @@ set m8_m9_cut_pitch 0.114
 # Placement
 set place_density 0.55
 set place_views [dict create SS [file join $root_dir build bsi_partition views bsi_partition_ss.lib]]
+
+# Clock tree
+set timing_views [dict create \
+  SS [file join $root_dir build bsi_partition views bsi_partition_ss.lib] \
+  FF [file join $root_dir build bsi_partition views bsi_partition_ff.lib]]
+set clock_layers M4-M7
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 5
+
+# Routing
+set signal_route_layers {M2 M7}
+set route_adjustment 0.25
+set route_layer_adjustments {}
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
