@@ -5,18 +5,20 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 
 include flow/flow.mk
+include tb/latency.mk
+include scripts/four_state/four_state.mk
 
 .PHONY: ci model-test function early floorplan-check signoff-partition signoff-top signoff clean
 
 # Everything that CI runs, in order
-ci: model-test function ci-flow early floorplan-check
+ci: model-test function spine-latency four-state ci-flow early floorplan-check
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider model
 
 function:
 	$(SIGNOFF) run signoff/bsi_top.toml --only lock,design,bench,mutants,coverage --out build/ci/bsi_top.function
-	$(SIGNOFF) run signoff/bsi_partition.toml --only lock,design --out build/ci/bsi_partition.function
+	$(SIGNOFF) run signoff/bsi_partition.toml --only lock,design,bench --out build/ci/bsi_partition.function
 
 ci-flow: bsi_partition-place bsi_top-synth
 

@@ -63,7 +63,16 @@
     "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=revisit1",
+      "+test=revisit16",
+      "+test=config",
+      "+test=headers",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=bist",
+      "+test=stuck +stuck_bank=u_partition_5,u_bank_3 +stuck_bit=63 +stuck_value=0",
+      "+test=flags +stuck_bank=u_ram +stuck_bit=63 +stuck_value=0"
     ],
     "instance": "dut.u_partition_0"
   },

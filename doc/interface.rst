@@ -621,3 +621,10 @@ Parameters
      - at most 6 cycles
    * - Halo latency, sender's register to receiver's buffer
      - at most 5 cycles
+
+The stream latency counts the cycles from the edge that writes a beat into the intake's input
+register to the edge that writes it into the partition's input FIFO, less the cycles in which the
+intake holds it back for flow control (the header check, missing credits, a bank stall or an
+inserted beat). While the stream is held, ``stream_ready`` is low and the source waits, so those
+cycles are flow control and not transport. Counting them, the first beats after a dwell header take
+up to 11 cycles in the workload (``make spine-latency``).

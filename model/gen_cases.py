@@ -318,7 +318,26 @@ def stuck():
     return run, "BIST with one bank bit stuck, flags read through the TAP, rst_n after a BIST"
 
 
-RUNS = [workload, revisit1, revisit16, config, headers, backpressure, reset, bist, stuck]
+def flags():
+    run = Run("flags", seed=95)
+
+    # Every bank has a stuck bit, so every fail flag must read 1 on its own path to the TAP
+    run.beam_limit(8)
+    for _ in range(3):
+        run.dwell()
+    run.dwell(pause_at=30, pause=PAUSE_BIST, pause_arg=8)
+    run.tap(TAP_POLL, (1 << 64) - 1)
+    for _ in range(4):
+        run.dwell()
+    run.tap_wait()
+    run.beam_limit(None)
+    for _ in range(3):
+        run.dwell()
+    run.end()
+    return run, "BIST with one bit stuck in every bank, all 64 fail flags read through the TAP"
+
+
+RUNS = [workload, revisit1, revisit16, config, headers, backpressure, reset, bist, stuck, flags]
 
 
 def main():

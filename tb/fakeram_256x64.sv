@@ -23,8 +23,8 @@ module fakeram_256x64 (
     last = path.len() - token.len();
     for (int start = 0; start <= last; start++) begin
       if (path.substr(start, start + token.len() - 1) == token
-          && (start == 0 || is_separator(path.getc(start - 1)))
-          && (start == last || is_separator(path.getc(start + token.len()))))
+          && (start == 0 || is_separator(path[start - 1]))
+          && (start == last || is_separator(path[start + token.len()])))
         return 1'b1;
     end
     return 1'b0;
@@ -35,7 +35,7 @@ module fakeram_256x64 (
     int first;
     first = 0;
     for (int index = 0; index <= selection.len(); index++) begin
-      if (index == selection.len() || selection.getc(index) == ",") begin
+      if (index == selection.len() || selection[index] == ",") begin
         if (index > first && !has_component(path, selection.substr(first, index - 1)))
           return 1'b0;
         first = index + 1;

@@ -1,0 +1,18 @@
+// Behavioural ICGx1_ASAP7_75t_R for our own Verilator runs: the enable is latched while clk is low
+module ICGx1_ASAP7_75t_R (
+    output logic GCLK,
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE
+);
+
+  logic enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
