@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tb/latency.mk
 include scripts/four_state/four_state.mk
+include scripts/checks.mk
 
 .PHONY: ci model-test function early floorplan-check signoff-partition signoff-top signoff clean
 
@@ -36,6 +37,7 @@ signoff-top: bsi_top-gds signoff-partition
 	$(SIGNOFF) run signoff/bsi_top.toml -j $(THREADS) --out build/signoff/bsi_top
 
 signoff: signoff-partition signoff-top
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/*
