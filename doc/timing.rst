@@ -70,6 +70,12 @@ arc (about 25 ps on ASAP7), which would make the top read hold at the partition'
 it is. A view written under case analysis would also lose the scan arcs that ``shift`` needs at
 the top.
 
+In ``flow`` the paths from ``scan_en`` and ``test_mode`` carry a multicycle of ten periods. Both pins
+change only around a shift, which runs at 10 ns, and ``scan_en`` fans out to every scan flop (9,339 in
+a partition). Timed in one functional period, that fanout failed placement by 84 ps and took the
+repair's whole effort. Sign-off never reads this exception, because ``shift`` times the same paths at
+10 ns and ``func`` holds both pins by case analysis.
+
 Top ports
 ---------
 

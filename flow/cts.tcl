@@ -32,7 +32,11 @@ report_clock_skew -hold
 
 # Setup, then hold with a margin for the flat timing of the hierarchy
 repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
-repair_timing -hold -hold_margin $hold_margin
+# The kit's hold buffers (HB) are barred with its other weak cells, but a
+# scan hop needs only a few ps, which one of them gives in the least area
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

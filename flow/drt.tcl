@@ -6,8 +6,8 @@ read_db $build_dir/5_1_grt.odb
 read_corner_libs SS $timing_views
 read_level_sdc 1
 
+set_routing_layers -clock $clock_layers -signal [join $signal_route_layers -]
 set route_args [list -output_drc $build_dir/drt_violations.rpt -output_maze $build_dir/drt_maze.log \
-  -bottom_routing_layer [lindex $signal_route_layers 0] -top_routing_layer [lindex $signal_route_layers 1] \
   -or_seed 7 -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 

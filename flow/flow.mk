@@ -44,7 +44,7 @@ $(eval $(call stamp,bsi_partition-synth,cat rtl/partition.f $(PARTITION_RTL) $(F
 $(eval $(call stamp,bsi_partition-floorplan,$(call stage_inputs,bsi_partition,Floorplan,floorplan_partition.tcl \
 	settings/bsi_partition_outline.tcl)))
 $(eval $(call stamp,bsi_partition-pdn,$(call stage_inputs,bsi_partition,Power grid,pdn_partition.tcl)))
-$(eval $(call stamp,bsi_partition-place,$(call stage_inputs,bsi_partition,Placement,place.tcl)))
+$(eval $(call stamp,bsi_partition-place,$(call stage_inputs,bsi_partition,Placement,place.tcl scan.tcl)))
 $(eval $(call stamp,bsi_partition-cts,$(call stage_inputs,bsi_partition,Clock tree,cts.tcl)))
 $(eval $(call stamp,bsi_partition-grt,$(call stage_inputs,bsi_partition,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_partition-drt,$(call stage_inputs,bsi_partition,Routing,drt.tcl)))
@@ -56,7 +56,7 @@ $(eval $(call stamp,bsi_top-synth,cat rtl/partition.f rtl/top.f $(TOP_RTL) $(FLO
 	$(call settings_section,bsi_top,Synthesis)))
 $(eval $(call stamp,bsi_top-floorplan,$(call stage_inputs,bsi_top,Floorplan,floorplan_top.tcl)))
 $(eval $(call stamp,bsi_top-pdn,$(call stage_inputs,bsi_top,Power grid,pdn_top.tcl)))
-$(eval $(call stamp,bsi_top-place,$(call stage_inputs,bsi_top,Placement,place.tcl)))
+$(eval $(call stamp,bsi_top-place,$(call stage_inputs,bsi_top,Placement,place.tcl scan.tcl)))
 $(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl)))
 $(eval $(call stamp,bsi_top-grt,$(call stage_inputs,bsi_top,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
@@ -67,7 +67,7 @@ $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 .PHONY: bsi_partition-cts bsi_partition-grt bsi_partition-route bsi_partition-final bsi_partition-gds
 .PHONY: bsi_top-synth bsi_top-floorplan bsi_top-pdn bsi_top-place
 .PHONY: bsi_top-cts bsi_top-grt bsi_top-route bsi_top-final bsi_top-gds
-.PHONY: bsi_partition-lanes layout-images check-floorplan flow-clean
+.PHONY: bsi_partition-lanes layout-images check-floorplan scan-shift flow-clean
 
 # Partition
 bsi_partition-synth: $(PARTITION)/1_synth.v
@@ -174,6 +174,14 @@ layout-images: $(PARTITION)/layout.png $(TOP)/layout.png
 
 build/%/layout.png: build/%/4_place.odb $(FLOW)/layout_image.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit $(FLOW)/layout_image.tcl > build/$*/layout_image.log 2>&1
+
+# Scan shift through every chain of both levels
+SCAN_STAGE ?= 6_final
+scan-shift:
+	python3 scripts/scan_shift/run_shift.py --netlist $(PARTITION)/$(SCAN_STAGE).odb --chains $(PARTITION)/scan_chains.txt \
+		--work $(PARTITION)/scan_shift
+	python3 scripts/scan_shift/run_shift.py --netlist $(TOP)/$(SCAN_STAGE).odb --chains $(TOP)/scan_chains.txt \
+		--partition-netlist $(PARTITION)/$(SCAN_STAGE).odb --partition-chains $(PARTITION)/scan_chains.txt --work $(TOP)/scan_shift
 
 check-floorplan: $(PARTITION)/4_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

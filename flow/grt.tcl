@@ -41,7 +41,11 @@ detailed_placement
 route_and_count -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -sequence "unbuffer,vt_swap,sizeup,swap,buffer,clone,split"
-repair_timing -hold -hold_margin $hold_margin
+# The kit's hold buffers (HB) are barred with its other weak cells, but a
+# scan hop needs only a few ps, which one of them gives in the least area
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use $dont_use_cells
 global_route -start_incremental
 detailed_placement
 route_and_count -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt

@@ -4,6 +4,10 @@ source [file join [file dirname [info script]] config.tcl]
 suppress_message STA 1212
 read_db $build_dir/3_pdn.odb
 read_corner_libs SS $place_views
+
+# Scan flops in place of every core flop, before the constraints name them
+source [file join $flow_dir scan.tcl]
+scan_swap_flops
 read_level_sdc 0
 check_constraints
 check_macros
@@ -14,6 +18,9 @@ set_dont_use *_ASAP7_75t_SL
 
 # Global placement
 global_placement -timing_driven -density $place_density
+
+# Chains stitched by location
+scan_stitch_chains $build_dir/scan_chains.txt
 estimate_parasitics -placement
 
 # Port buffers and electrical repair

@@ -15,7 +15,7 @@ if {$stage eq "6_final"} {
   read_level_sdc 1
   read_spef $build_dir/6_final.spef
 } else {
-  read_level_sdc 0
+  read_level_sdc [expr {$stage ne "4_place"}]
   set_layer_parasitics
   estimate_parasitics -placement
 }

@@ -273,72 +273,148 @@ foreach name [dict keys $straps] {
 }
 
 # Scan chains
-# Each chain runs from scan_in[n] through the scan flops' SI and QN, across
-# buffers and inverters, to scan_out[n]
+# Each chain is traced back from scan_out[n] through buffers, inverters and
+# the scan flops' QN and SI to scan_in[n], and must match the chain file
+# that the stitch wrote next to the database
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : [file join [file dirname $database] scan_chains.txt]}]
+set planned_chains [dict get {bsi_partition 8 bsi_top 4} [$block getName]]
+set core_clock clk
+set first_stage *meta_q*
+
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Every flop on the core clock is a scan flop
 set scan_flops 0
+set plain_flops {}
+set other_domain 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $master]} continue
+  if {[clock_port [$inst findITerm CLK]] ne $core_clock} {
+    incr other_domain
+  } elseif {[string match SDFH* $master]} {
     incr scan_flops
+  } else {
+    lappend plain_flops [$inst getName]
   }
 }
-proc next_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+
+set planned {}
+if {[file exists $chain_file]} {
+  set handle [open $chain_file]
+  # Instance names keep their backslashes, so lines are split as text
+  foreach line [split [read $handle] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] != 5 || ![string is digit -strict [lindex $fields 0]] \
+        || ![string is digit -strict [lindex $fields 1]] || ![string is digit -strict [lindex $fields 2]]} {
+      fail "unreadable line in $chain_file: $line"
+      continue
     }
+    dict set planned [lindex $fields 0] [lrange $fields 1 end]
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend loads $bterm
-    }
-  }
-  return $loads
+  close $handle
 }
-if {!$scan_flops} {
-  puts "note no scan flops yet, so the chains are not checked"
+if {!$scan_flops && ![file exists $chain_file]} {
+  puts "note no scan flops and no chain file yet, so scan is not checked"
 } else {
-  set lengths {}
-  foreach term [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} continue
-    set net [$term getNet]
-    set length 0
-    set steps 0
-    set ended ""
-    while {$net ne "NULL" && [incr steps] < 100000} {
-      set loads [next_loads $net]
-      set next ""
-      foreach load $loads {
-        if {[string match *dbBTerm* $load]} {
-          set ended [$load getName]
+  if {[llength $plain_flops]} {
+    fail "[llength $plain_flops] flops on $core_clock are no scan flops: [lrange $plain_flops 0 4]"
+  } else {
+    pass "all $scan_flops flops on $core_clock are scan flops, $other_domain flops on other clocks stay off the chains"
+  }
+  if {![file exists $chain_file]} {
+    fail "$scan_flops scan flops but no chain file $chain_file"
+  } elseif {[dict size $planned] != $planned_chains} {
+    fail "[dict size $planned] chains in $chain_file, planned $planned_chains"
+  } else {
+    set lengths {}
+    set on_chains 0
+    dict for {chain entry} $planned {
+      lassign $entry planned_length planned_inversions planned_first planned_last
+      set term [$block findBTerm "scan_out\[$chain\]"]
+      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+      set length 0
+      set inversions 0
+      set flops {}
+      set reached 0
+      while {$net ne "NULL" && $length <= $planned_length + 1} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        set source ""
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set source [$bterm getName]
+          }
+        }
+        if {$source ne ""} {
+          set reached [expr {$source eq "scan_in\[$chain\]"}]
           break
         }
-        set inst [$load getInst]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        set pin [[$load getMTerm] getName]
-        if {[string match SDFH* $master] && $pin eq "SI"} {
-          set next [[$inst findITerm QN] getNet]
+        if {[string match SDFH* $master] && [[$driver getMTerm] getName] eq "QN"} {
           incr length
+          incr inversions
+          set flops [linsert $flops 0 [$inst getName]]
+          set net [[$inst findITerm SI] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          set net [[$inst findITerm A] getNet]
+        } elseif {[regexp {^INV} $master]} {
+          incr inversions
+          set net [[$inst findITerm A] getNet]
+        } else {
           break
-        }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
-          set next [[$inst findITerm Y] getNet]
         }
       }
-      if {$ended ne "" || $next eq ""} break
-      set net $next
+      lappend lengths $length
+      incr on_chains $length
+      if {!$reached} {
+        fail "scan_out\[$chain\] does not trace back to scan_in\[$chain\]"
+      } elseif {$length != $planned_length || $inversions % 2 != $planned_inversions % 2} {
+        fail "chain $chain has $length flops and $inversions inversions, chain file $planned_length and $planned_inversions"
+      } elseif {[lindex $flops 0] ne $planned_first || [lindex $flops end] ne $planned_last} {
+        fail "chain $chain runs from [lindex $flops 0] to [lindex $flops end], chain file $planned_first to $planned_last"
+      }
+      if {[string match $first_stage [lindex $flops end]]} {
+        fail "chain $chain ends on the synchronizer stage [lindex $flops end]"
+      }
     }
-    if {$ended ne "scan_out\[$chain\]"} {
-      fail "scan chain $chain does not reach scan_out\[$chain\]"
+    if {$on_chains != $scan_flops} {
+      fail "$on_chains flops on the chains, $scan_flops scan flops"
     }
-    lappend lengths $length
-  }
-  if {![llength $lengths]} {
-    fail "scan flops but no scan_in ports"
-  } elseif {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "scan chains are not balanced: $lengths"
-  } else {
-    pass "scan chains balanced: $lengths"
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+      fail "scan chains are not balanced: $lengths"
+    } else {
+      pass "[llength $lengths] scan chains balanced: $lengths"
+    }
   }
 }
 

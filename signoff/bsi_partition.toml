@@ -14,3 +14,10 @@ model = ["tb/fakeram_256x64.sv"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Scan chains, stitched by flow/scan.tcl after global placement
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "The flow swaps every flop for a scan flop and stitches eight chains after global placement. The RTL leaves scan_in unread and ties scan_out low, and functional operation holds scan_en low."

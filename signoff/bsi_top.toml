@@ -20,3 +20,10 @@ lib = { slow = "build/bsi_partition/views/bsi_partition_ss.lib", typical = "buil
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Scan chains, stitched by flow/scan.tcl after global placement
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "Chains 0 to 63 run through the partitions, whose chains are stitched in their own layout. The top's flops on clk become scan flops in four chains stitched after global placement, while the RTL ties scan_out[67:64] low. Functional operation holds scan_en low."

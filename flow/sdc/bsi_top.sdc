@@ -80,6 +80,13 @@ set_output_delay {*}$clk_mean -min 0 [get_ports scan_out*]
 if {$sdc_mode eq "flow"} {
   set_input_delay {*}$clk_mean -max 0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_mean -min 0 [get_ports {scan_en test_mode}]
+  # The tester changes scan_en and test_mode only around a shift, which runs
+  # at 10 ns, so their fanout to every scan flop gets ten functional periods
+  # here. Sign-off never reads this: shift times these paths at 10 ns and
+  # func holds both pins by case analysis.
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
+  # The hold check stays at the launch edge
+  set_multicycle_path -hold 9 -from [get_ports {scan_en test_mode}]
 }
 
 # Test clock interfaces
