@@ -14,6 +14,20 @@ set_dont_use $dont_use_cells
 set_wire_rc -clock -layer M5
 set_routing_layers -clock $clock_layers -signal [join $signal_route_layers -]
 
+# Clock gates that drive a bank alone
+# The wrapper names ICGx1, which gave 0.39 ns of slew at a bank's clock pin
+# across the bank's height. Such a gate gets the larger cell before the tree.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      replace_cell [get_cells [$inst getName]] $macro_clock_gate
+      break
+    }
+  }
+}
+
 # Tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \

@@ -48,7 +48,7 @@ $(eval $(call stamp,bsi_partition-place,$(call stage_inputs,bsi_partition,Placem
 $(eval $(call stamp,bsi_partition-cts,$(call stage_inputs,bsi_partition,Clock tree,cts.tcl)))
 $(eval $(call stamp,bsi_partition-grt,$(call stage_inputs,bsi_partition,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_partition-drt,$(call stage_inputs,bsi_partition,Routing,drt.tcl)))
-$(eval $(call stamp,bsi_partition-final,$(call stage_inputs,bsi_partition,Routing,final.tcl)))
+$(eval $(call stamp,bsi_partition-final,$(call stage_inputs,bsi_partition,Fill,final.tcl)))
 $(eval $(call stamp,bsi_partition-gds,cat $(FLOW)/gds.sh))
 $(eval $(call stamp,bsi_partition-views,cat $(FLOW)/config.tcl $(FLOW)/sdc/bsi_partition.sdc $(FLOW)/views.tcl; echo $(VIEW_STAGE)))
 
@@ -60,7 +60,7 @@ $(eval $(call stamp,bsi_top-place,$(call stage_inputs,bsi_top,Placement,place.tc
 $(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl)))
 $(eval $(call stamp,bsi_top-grt,$(call stage_inputs,bsi_top,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
-$(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Routing,final.tcl)))
+$(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Fill,final.tcl)))
 $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 
 .PHONY: bsi_partition-synth bsi_partition-floorplan bsi_partition-pdn bsi_partition-place bsi_partition-views

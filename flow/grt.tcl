@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment [join $signal_route_layers -] $route_adjustm
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_macro_extension 2
+set_macro_extension $route_macro_extension
 
 # Route, keeping the overflow that the router's last congestion table gives
 proc route_and_count {args} {
@@ -27,7 +27,8 @@ proc route_and_count {args} {
   }
 }
 set overflow unknown
-route_and_count -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion
+route_and_count -congestion_iterations 50 -congestion_report_file $build_dir/grt_congestion.rpt -allow_congestion \
+  -critical_nets_percentage $route_critical_nets
 if {$overflow eq "unknown"} {
   error "global route printed no congestion table"
 }

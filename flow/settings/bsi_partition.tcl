@@ -55,8 +55,10 @@ set timing_views {}
 set clock_layers M4-M6
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+# Leaf clusters are small enough to keep the clock pins' slew under 60 ps at TT
+set clock_cluster_size 14
+set clock_cluster_diameter 30
+set macro_clock_gate ICGx4_ASAP7_75t_R
 # Flat timing of the hierarchy reads hold a few ps worse than the block alone
 set hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -65,4 +67,14 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set signal_route_layers {M2 M6}
 set route_adjustment 0.25
 set route_layer_adjustments {}
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_critical_nets 10
+set route_macro_extension 2
+
+# Fill
+# Cells of each threshold, since the placer keeps implants apart
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -63,6 +63,11 @@ set m8_m9_cut_pitch 0.114
 
 # Placement
 set place_density 0.55
+# The merger sits mid-spine, but its output and skid registers meet the
+# east-edge ports within half a cycle, so they stay in the spine's east end
+set port_regions {
+  det_port east 60 {u_merger/det_data* u_merger/det_valid* u_merger/skid_*}
+}
 set place_views [dict create SS [file join $root_dir build bsi_partition views bsi_partition_ss.lib]]
 
 # Clock tree
@@ -74,6 +79,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
+set macro_clock_gate ICGx4_ASAP7_75t_R
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -81,4 +87,17 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set signal_route_layers {M2 M7}
 set route_adjustment 0.25
 set route_layer_adjustments {}
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The router's obstruction adjustment crashed at the top (signal 11 in
+# adjustTransitionLayers) with the partitions' blockages extended by two
+# tiles, so the top extends them by none
+set route_critical_nets 10
+set route_macro_extension 0
+
+# Fill
+# Cells of each threshold, since the placer keeps implants apart
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
