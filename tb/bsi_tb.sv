@@ -767,8 +767,12 @@ module bsi_tb;
     tck = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
-    trst_n = 1'b0;
     start_level = 1'b0;
+    // trst_n starts high for 1 ns so that the TAP's asynchronous reset sees a falling edge. A run
+    // that starts every variable at random may start trst_n at 0, and no reset would then happen.
+    trst_n = 1'b1;
+    #1.0;
+    trst_n = 1'b0;
     #(5.0 * TckHalf);
     trst_n = 1'b1;
     tap_state = TestLogicReset;
@@ -951,6 +955,10 @@ module bsi_tb;
     byte          operation;
     longint       value;
 
+    // The design's assertions are off until the power-on reset has reached every register,
+    // because gate-level runs start every flop at random and a check may fire before that.
+    $assertoff;
+
     // Defaults, set here because gate-level runs fill every variable at random
     cycle = 0;
     last_progress = 0;
@@ -1034,6 +1042,7 @@ module bsi_tb;
 
     // Power-on reset, longer than the 16 cycles required
     repeat (20) @(negedge clk);
+    $asserton;
     rst_n = 1'b1;
     resetting = 1'b0;
 
