@@ -461,13 +461,15 @@ and the start level are not affected.
 instruction becomes IDCODE and the start level becomes 0. Traffic is not disturbed and a running BIST
 runs to completion. Its done flag and fail flags can be read afterwards. The TAP works from the first
 rising edge of ``tck`` after ``trst_n`` rises. Entering Test-Logic-Reset through ``tms`` leaves the
-start level unchanged, and a start edge that arrives while a BIST runs is ignored.
+start level unchanged, and a start edge that arrives while a BIST runs is ignored. ``trst_n`` must
+therefore be held low at power-up. Otherwise the start level keeps whatever value it powered up with,
+and if that is 1, the tester's first write of 1 makes no start edge.
 
 Partition ports
 ---------------
 
-``bsi_partition`` is hardened once and placed eight times. Every port except ``part_index`` is
-registered inside the partition. Partition p owns global range bins 32p to 32p + 31 and has a lower
+``bsi_partition`` is hardened once and placed eight times. Every port is registered inside the
+partition. Partition p owns global range bins 32p to 32p + 31 and has a lower
 neighbour p − 1 and an upper neighbour p + 1. Partition 0 ties off its lower halo and partition 7 its
 upper halo, selected by ``part_index``.
 

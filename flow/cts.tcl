@@ -28,12 +28,84 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Hardened blocks wait off the tree
+# With the blocks on it, the tree builder delayed the whole register tree by
+# their insertion and left the clock gates 480 ps ahead of their registers.
+# The blocks are hung on the built tree instead (see below).
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set held {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] ne $clock_net} continue
+  lappend held $iterm
+  $iterm disconnect
+}
+
 # Tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# Blocks on the tree
+# Each block's clock pin joins the tree buffer near it whose arrival plus the
+# block's mean insertion (its view's clock tree paths) comes nearest the mean
+# arrival at the top's registers, so both sides of every link see one clock.
+if {[llength $held]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set handle [open [dict get $timing_views SS]]
+  set view [read $handle]
+  close $handle
+  set paths {}
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+  foreach kind {min max} {
+    if {![regexp [string map [list KIND $kind] $pattern] $view -> value]} {
+      error "no $kind clock tree path in the block's slow view"
+    }
+    lappend paths $value
+  }
+  set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  set target [expr {$register_mean - $insertion}]
+  puts [format "Blocks: register mean %.1f ps, block insertion %.1f ps, target %.1f ps" $register_mean $insertion $target]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+    set output [[$inst getMaster] findMTerm Y]
+    if {$output eq "NULL"} continue
+    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    lappend taps [list $inst $arrival]
+  }
+  foreach iterm $held {
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap inst arrival
+      lassign [$inst getLocation] tx ty
+      set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+      if {$distance > $clock_block_reach} continue
+      set cost [expr {abs($arrival + $clock_wire_ps_per_um * $distance - $target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $tap
+      }
+    }
+    if {$best eq {}} {
+      error "no tree buffer within $clock_block_reach um of [[$iterm getInst] getName]"
+    }
+    lassign $best inst arrival
+    $iterm connect [[$inst findITerm Y] getNet]
+    puts [format "  %s on %s (%.1f ps)" [[$iterm getInst] getName] [$inst getName] $arrival]
+  }
+}
 
 # Constraints again, now that port budgets follow the built tree
 read_level_sdc 1

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] config.tcl]
 
 suppress_message STA 1212
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_3_eco.odb
 read_corner_libs {SS FF} $timing_views
 read_level_sdc 1
 

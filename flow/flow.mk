@@ -48,6 +48,7 @@ $(eval $(call stamp,bsi_partition-place,$(call stage_inputs,bsi_partition,Placem
 $(eval $(call stamp,bsi_partition-cts,$(call stage_inputs,bsi_partition,Clock tree,cts.tcl)))
 $(eval $(call stamp,bsi_partition-grt,$(call stage_inputs,bsi_partition,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_partition-drt,$(call stage_inputs,bsi_partition,Routing,drt.tcl)))
+$(eval $(call stamp,bsi_partition-eco,$(call stage_inputs,bsi_partition,ECO,eco.tcl extract.tcl)))
 $(eval $(call stamp,bsi_partition-final,$(call stage_inputs,bsi_partition,Fill,final.tcl)))
 $(eval $(call stamp,bsi_partition-gds,cat $(FLOW)/gds.sh))
 $(eval $(call stamp,bsi_partition-views,cat $(FLOW)/config.tcl $(FLOW)/sdc/bsi_partition.sdc $(FLOW)/views.tcl; echo $(VIEW_STAGE)))
@@ -60,6 +61,7 @@ $(eval $(call stamp,bsi_top-place,$(call stage_inputs,bsi_top,Placement,place.tc
 $(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl)))
 $(eval $(call stamp,bsi_top-grt,$(call stage_inputs,bsi_top,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
+$(eval $(call stamp,bsi_top-eco,$(call stage_inputs,bsi_top,ECO,eco.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Fill,final.tcl)))
 $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 
@@ -79,7 +81,7 @@ bsi_partition-grt: $(PARTITION)/5_1_grt.odb
 bsi_partition-route: $(PARTITION)/5_2_route.odb
 bsi_partition-final: $(PARTITION)/6_final.odb
 bsi_partition-gds: $(PARTITION)/6_final.gds
-bsi_partition-views: $(PARTITION)/views/bsi_partition.lef
+bsi_partition-views: $(VIEWS)/done
 
 $(PARTITION)/1_synth.v: $(STAMPS)/bsi_partition-synth
 	mkdir -p $(PARTITION)
@@ -103,7 +105,10 @@ $(PARTITION)/5_1_grt.odb: $(PARTITION)/5_cts.odb $(STAMPS)/bsi_partition-grt
 $(PARTITION)/5_2_route.odb: $(PARTITION)/5_1_grt.odb $(STAMPS)/bsi_partition-drt
 	$(call run_openroad,bsi_partition,$(PARTITION)/drt,drt.tcl)
 
-$(PARTITION)/6_final.odb: $(PARTITION)/5_2_route.odb $(STAMPS)/bsi_partition-final
+$(PARTITION)/5_3_eco.odb: $(PARTITION)/5_2_route.odb $(STAMPS)/bsi_partition-eco
+	$(call run_openroad,bsi_partition,$(PARTITION)/eco,eco.tcl)
+
+$(PARTITION)/6_final.odb: $(PARTITION)/5_3_eco.odb $(STAMPS)/bsi_partition-final
 	$(call run_openroad,bsi_partition,$(PARTITION)/final,final.tcl)
 
 $(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb $(STAMPS)/bsi_partition-gds
@@ -113,11 +118,26 @@ $(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb $(STAMPS)/bsi_partition-gds
 # corner's delays. VIEW_STAGE=4_place gives early views from the placed
 # partition; the top is finished on views of the routed one.
 VIEW_STAGE ?= 6_final
-$(PARTITION)/views/bsi_partition.lef: $(PARTITION)/$(VIEW_STAGE).odb $(STAMPS)/bsi_partition-views
-	mkdir -p $(PARTITION)/views
+VIEWS := $(PARTITION)/views
+VIEW_FILES := $(VIEWS)/bsi_partition.lef $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib \
+	$(VIEWS)/bsi_partition_tt.lib
+
+# A view whose content did not change keeps its date, so the top is not
+# rebuilt for a partition change that its views do not show
+$(VIEWS)/done: $(PARTITION)/$(VIEW_STAGE).odb $(STAMPS)/bsi_partition-views
+	mkdir -p $(VIEWS)/previous
+	for file in $(VIEW_FILES); do if [ -f $$file ]; then cp -p $$file $(VIEWS)/previous/; fi; done
 	for corner in SS FF TT; do \
-		VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner $(call run_openroad,bsi_partition,$(PARTITION)/views/$$corner,views.tcl) || exit 1; \
+		VIEW_STAGE=$(VIEW_STAGE) CORNER=$$corner $(call run_openroad,bsi_partition,$(VIEWS)/$$corner,views.tcl) || exit 1; \
 	done
+	for file in $(VIEW_FILES); do \
+		previous=$(VIEWS)/previous/$$(basename $$file); \
+		if cmp -s $$previous $$file; then cp -p $$previous $$file; fi; \
+	done
+	touch $@
+
+$(VIEW_FILES): $(VIEWS)/done
+	@test -f $@
 
 # Cell counts at each CFAR_LANES setting, outside the build
 bsi_partition-lanes:
@@ -151,19 +171,22 @@ $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PARTITION)/views/bsi_partition.lef $(
 $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(STAMPS)/bsi_top-pdn
 	$(call run_openroad,bsi_top,$(TOP)/pdn,pdn_top.tcl)
 
-$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(STAMPS)/bsi_top-place
+$(TOP)/4_place.odb: $(TOP)/3_pdn.odb $(VIEWS)/bsi_partition_ss.lib $(STAMPS)/bsi_top-place
 	$(call run_openroad,bsi_top,$(TOP)/place,place.tcl)
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(STAMPS)/bsi_top-cts
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-cts
 	$(call run_openroad,bsi_top,$(TOP)/cts,cts.tcl)
 
-$(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb $(STAMPS)/bsi_top-grt
+$(TOP)/5_1_grt.odb: $(TOP)/5_cts.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-grt
 	$(call run_openroad,bsi_top,$(TOP)/grt,grt.tcl)
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/bsi_top-drt
 	$(call run_openroad,bsi_top,$(TOP)/drt,drt.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb $(STAMPS)/bsi_top-final
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-eco
+	$(call run_openroad,bsi_top,$(TOP)/eco,eco.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
 	$(call run_openroad,bsi_top,$(TOP)/final,final.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_top-gds
@@ -172,8 +195,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_to
 # Pictures and checks
 layout-images: $(PARTITION)/layout.png $(TOP)/layout.png
 
-build/%/layout.png: build/%/4_place.odb $(FLOW)/layout_image.tcl
+build/%/layout.png: build/%/6_final.odb $(FLOW)/layout_image.tcl
 	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit $(FLOW)/layout_image.tcl > build/$*/layout_image.log 2>&1
+	convert $@ -resize 900x -colors 64 $@
 
 # Scan shift through every chain of both levels
 SCAN_STAGE ?= 6_final

@@ -1,7 +1,7 @@
-# Layout picture of the placed level
+# Layout picture of the finished level
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build_dir/4_place.odb
+read_db $build_dir/6_final.odb
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]

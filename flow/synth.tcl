@@ -58,6 +58,13 @@ read_slang {*}$slang_args {*}$sources
 setattr -unset init
 hierarchy -check -top $level
 
+# Memories to word registers
+# Done before synth can join two words into one wide read or copy a read
+# pointer into the read port. Both leave flops that the sign-off's rtl check
+# cannot pair with the RTL (check_bank_q[1] came out as check_bank_q[0][5:3]).
+yosys proc
+memory -nowiden -nordff
+
 # Coarse synthesis, then keep only the larger modules as hierarchy
 synth -top $level -run :fine
 foreach box [tee -q -s result.string select -list-mod =A:blackbox] {

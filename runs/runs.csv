@@ -2,3 +2,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,commit,no
 place-1,bsi_partition,placement,-4.2,-14.6,not run,not run,not run,6327.3,46851,ff4f9f2,SS with 5% derate and 30 ps uncertainty; the failing paths start at the static part_index
 place-1,bsi_top,placement,-45.5,-88.3,not run,not run,not run,3074.6,22149,c7dbf29,floorplan check removed for this run (121 unconstrained endpoints); worst path beam_id[1] from a mid-die scheduler register
 lanes,bsi_partition,synthesis,,,,,,,38473 / 41124 / 43976,ff4f9f2,CFAR_LANES 2 / 3 / 4
+place-2,bsi_partition,placement,-1.9,-2.8,0.1,not run,not run,5597.5,41098,e59d4c4,two lanes and part_index registered; no scan
+route-1,bsi_partition,detailed route,19.2,0.0,2.1,0,0 (router); sign-off routing failed,6028.6,44724,722de0a,no scan; final stage wrote after extraction (runs/partition_route.rst)
+place-3,bsi_partition,placement,-1.7,-1.7,4.5,not run,not run,6419.1,41727,722de0a,scan swapped and stitched; scan_en multicycle in the flow SDC
+route-2,bsi_partition,detailed route,10.3,0.0,2.7,0,0,7161.1,47584,71f6ce6,scan; flow's final extraction; sign-off slack -2.8 ps output setup and -1.3 ps hold

@@ -80,6 +80,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_gate ICGx4_ASAP7_75t_R
+# Partitions join the tree within this reach, counting this much wire delay
+set clock_block_reach 350
+set clock_wire_ps_per_um 0.3
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
@@ -92,6 +95,12 @@ set route_layer_adjustments {}
 # tiles, so the top extends them by none
 set route_critical_nets 10
 set route_macro_extension 0
+
+# ECO
+# Margins over the flow's extraction. Sign-off read a halo output 13 ps and a
+# scan input's hold 4 ps worse than the flow's final stage did.
+set eco_setup_margin 15
+set eco_hold_margin 6
 
 # Fill
 # Cells of each threshold, since the placer keeps implants apart
