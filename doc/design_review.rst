@@ -39,7 +39,8 @@ First review
      - high
      - Each landing is a set of 2 um M9 fingers tied to 2 um M8 straps by via arrays. The fingers
        inside the footprints are the top's only supply pins.
-     - ``bsi_top`` sign-off drc and ir (not yet run)
+     - ``bsi_top`` sign-off drc and ir, not yet run: the top has reached global routing
+       (``runs/top_route.rst``)
    * - A1
      - R = 1, noise only, scale 2.0: about 580 detections a dwell exceed the 519 records that the
        output carries in 520 cycles.
@@ -81,7 +82,8 @@ First review
      - medium
      - Each bank's clock is gated by its access. The extra 0.14 mW a bank brings an accessed cycle to
        3 mW.
-     - ``bsi_partition`` sign-off power and ir (not yet run)
+     - ``bsi_partition`` sign-off power and ir, passed on the routed partition (``runs/partition_route.rst``,
+       ``runs/partition_signoff.rst``, power 9.44 mW and IR drop 0.53% as estimates)
    * - C3
      - 13,600 um² for 25,000 cells is three times ASAP7's cell area, so the outline sat near 30%
        utilization, and the banks' pins are on their long edge.

@@ -491,6 +491,10 @@ port sees a nearby register as it does in a row and the transfer stays within 5 
 middle channel of the south row, so the top's clock tree starts at the spine's centre. The stream
 ports are on the west edge and the detection and beam ports on the east edge.
 
+A 10 um column also runs west of partitions 0 and 7. Their unused halo inputs face the die's west
+edge, and the top ties them low. With the partitions flush with that edge, the tie nets had no way
+in and global routing overflowed along it, so the column gives them one.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

@@ -77,7 +77,7 @@ if {[llength $held]} {
   puts [format "Blocks: register mean %.1f ps, block insertion %.1f ps, target %.1f ps" $register_mean $insertion $target]
   set taps {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} continue
+    if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} [$inst getName]]} continue
     set output [[$inst getMaster] findMTerm Y]
     if {$output eq "NULL"} continue
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]

@@ -12,14 +12,14 @@ check_constraints
 set block [ord::get_db_block]
 
 # Outline
-# The die is the two rows, the spine between them and the east column, with
-# the partitions flush with its south and west edges. It is rounded up to
+# The die is the two rows, the spine between them and the west and east
+# columns, with the partitions flush with its south edge. It is rounded up to
 # whole rows and sites, so that the core can be the whole die.
 set master [[ord::get_db] findMaster $partition_master]
 set part_width [ord::dbu_to_microns [$master getWidth]]
 set part_height [ord::dbu_to_microns [$master getHeight]]
 set part_pitch [expr {$part_width + $partition_channel}]
-set die_width [expr {ceil((4 * $part_width + 3 * $partition_channel + $east_column) / 0.054) * 0.054}]
+set die_width [expr {ceil(($west_column + 4 * $part_width + 3 * $partition_channel + $east_column) / 0.054) * 0.054}]
 set die_height [expr {ceil((2 * $part_height + $spine_height) / 0.27) * 0.27}]
 set spine_bottom $part_height
 set spine_top [expr {$part_height + $spine_height}]
@@ -31,17 +31,20 @@ puts [format "Die %.3f x %.3f um, spine %.3f to %.3f um" $die_width $die_height 
 # South row west to east at R0, north row over it at R180
 set column 0
 foreach south $south_row north $north_row {
-  set x [expr {$column * $part_pitch}]
+  set x [expr {$west_column + $column * $part_pitch}]
   place_macro -macro_name $south -location [list $x 0] -orientation R0
   place_macro -macro_name $north -location [list $x $spine_top] -orientation R180
   incr column
 }
 
-# Channels and the east column hold no cells
+# Channels and the columns hold no cells
+foreach {y0 y1} [list 0 $spine_bottom $spine_top $die_height] {
+  odb::dbBlockage_create $block 0 [ord::microns_to_dbu $y0] [ord::microns_to_dbu $west_column] [ord::microns_to_dbu $y1]
+}
 set gaps {}
 for {set column 0} {$column < 4} {incr column} {
-  set x0 [expr {$column * $part_pitch + $part_width}]
-  set x1 [expr {$column < 3 ? ($column + 1) * $part_pitch : $die_width}]
+  set x0 [expr {$west_column + $column * $part_pitch + $part_width}]
+  set x1 [expr {$column < 3 ? $west_column + ($column + 1) * $part_pitch : $die_width}]
   lappend gaps [list $x0 $x1]
   foreach {y0 y1} [list 0 $spine_bottom $spine_top $die_height] {
     odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
@@ -126,6 +129,21 @@ foreach row [$block getRows] {
 # Taps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Tie cells
+# Synthesis leaves one tie cell for the whole level. At the top its net
+# reached 168 partition pins across the die and overflowed global routing
+# along the west edge, so each load gets a tie cell of its own.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1 $library/$cell/$port
+}
+# The new ties sit beside partition pins, off the rows, so placement places them
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 check_macros
 write_stage 2_floorplan

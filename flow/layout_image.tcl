@@ -1,7 +1,8 @@
 # Layout picture of the finished level
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build_dir/6_final.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "6_final"}]
+read_db $build_dir/$stage.odb
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]

@@ -6,3 +6,6 @@ place-2,bsi_partition,placement,-1.9,-2.8,0.1,not run,not run,5597.5,41098,e59d4
 route-1,bsi_partition,detailed route,19.2,0.0,2.1,0,0 (router); sign-off routing failed,6028.6,44724,722de0a,no scan; final stage wrote after extraction (runs/partition_route.rst)
 place-3,bsi_partition,placement,-1.7,-1.7,4.5,not run,not run,6419.1,41727,722de0a,scan swapped and stitched; scan_en multicycle in the flow SDC
 route-2,bsi_partition,detailed route,10.3,0.0,2.7,0,0,7161.1,47584,71f6ce6,scan; flow's final extraction; sign-off slack -2.8 ps output setup and -1.3 ps hold
+route-3,bsi_partition,ECO after detailed route,17.4,0.0,-16.5,0,0,7175.2,47679,a604d22,flow's final extraction; register names kept; 538 nets rerouted by the ECO; one scan_in hold endpoint left (sign-off figures in runs/partition_signoff.rst)
+place-4,bsi_top,placement,-32.7,-2574.2,40.1,not run,not run,3525.9,22752,a604d22,scan; ties per load; west column; east-edge region; against views of route-2; top netlist synthesized before the memory mapping change of a604d22
+grt-1,bsi_top,global route,-86.4,-6565.2,-40.3,0,not run,4260.4,27569,a604d22,partitions hung on the built tree; detailed route stopped after 32 min in its first iteration (6433 violations at 80%) for lack of time

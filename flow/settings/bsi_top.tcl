@@ -17,6 +17,9 @@ set partition_master bsi_partition
 set partition_channel 9.984
 set spine_height 40.008
 set east_column 10.008
+# Partitions 0 and 7 have their unused halo inputs on the west edge, where the
+# top ties them, so a west column gives those ties a way in
+set west_column 9.984
 set south_row {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 set north_row {u_partition_7 u_partition_6 u_partition_5 u_partition_4}
 set macro_row_halo 1.08
