@@ -67,3 +67,8 @@ flops ... chain file 1166``) and on one with a chain line removed (``FAIL 7 chai
 
 Not run at this point: hold after the clock tree on the scan hops, and the top through
 ``scripts/check_floorplan.tcl``, whose bank and utilization checks suit only the partition.
+
+On the routed partition of commit a604d22 (9,336 flops after the synthesis change, 8 chains of
+1,167), ``run_shift.py --netlist build/bsi_partition/6_final.odb`` passed all eight chains
+(``SCAN SHIFT PASS: 8 chains``, each ``1167 flops, inverting``). The top has not been shifted on a
+routed database.

@@ -33,7 +33,7 @@ Figures that rest on the typical-only bank model or on the bank power figure are
 | Top after global route | | setup -86.4 ps, hold -40.3 ps, no overflow | run `grt-1` (`runs/top_route.rst`) |
 | Top detailed route, GDS, sign-off | SIGNOFF PASS | not reached in this pass | |
 | SLVT share | at most 28% | 0.1% partition, 2.8% top | final and global-route reports |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167; 4 x 1,419 to 1,420; shift simulation passes on placed databases | `make check-floorplan`, `runs/scan.rst` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167; 4 x 1,419 to 1,420; shift passes on the routed partition (8 chains) and on a placed top (68 chains) | `make check-floorplan`, `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
 
 ## Closed and open
 
