@@ -211,3 +211,15 @@ Every check still has to run on the flow's final databases and on real sign-off 
 clock check has only been seen failing, on a scratch tree, and not yet passing. Flat timing has
 not run with extracted parasitics or with built trees, so the halo hold margin that the timing
 chapter asks it to show is not measured yet.
+
+On the routed partition of commit a604d22 (``build/bsi_partition/6_final.odb``):
+
+::
+
+   bsi_partition: 44443 cells, LVT 18992, RVT 25393, SLVT 58 (0.13%, limit 28%)
+   cells 7080.9 um2, taps 94.4 um2, 8 macros 5617.9 um2, core 21185.2 um2
+   utilization 60.39% (target 56%, +4.39 points)
+   die 211.896 x 106.392 um, aspect 1.9917 (target 2.0 within 1%)
+
+Both passed. The clock, IR and flat-timing checks were not run on final databases, since the top
+has none yet.
