@@ -40,7 +40,7 @@ Figures that rest on the typical-only bank model or on the bank power figure are
 Closed: specification and review table (`doc/`), reference model, RTL of both levels, the
 self-checking bench (ten runs), the partition's bench entry, spine latency monitor and four-state
 simulation, SDC for both levels and modes, scan insertion and the shift simulation, and the flow to
-GDS with a scripted timing ECO. The partition is routed, and `signoff run` has been run on it in
+GDS with a scripted timing ECO, which has built the partition. The partition is routed, and `signoff run` has been run on it in
 full. RTL freeze is declared at commit e59d4c4, the last RTL change. Later RTL changes need a
 reason from a report, a review or a failing test.
 
