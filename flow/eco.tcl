@@ -37,6 +37,33 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+
+# repair_timing can leave endpoints below the margin (RSZ-0064), such as a
+# scan input whose chain head sits behind a late clock gate. A delay cell
+# goes right ahead of each such pin where its setup slack leaves room for it.
+# Every path property is read before the first pin query, which starts a new
+# timing update that invalidates the paths.
+set leftover {}
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -slack_max $eco_hold_margin] {
+  lappend leftover [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set hold_cells_added 0
+foreach {name slack} $leftover {
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < $eco_hold_cell_setup_room} {
+    puts "ECO: no hold cell ahead of $name (hold slack $slack, setup slack $setup)"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_hold_$hold_cells_added -net_name eco_hold_net_$hold_cells_added
+  puts "ECO: hold cell ahead of $name (hold slack $slack, setup slack $setup)"
+  incr hold_cells_added
+}
+puts "ECO: $hold_cells_added hold cells inserted"
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement -verbose
@@ -60,6 +87,7 @@ detailed_route -output_drc $build_dir/eco_violations.rpt -or_seed 7 -verbose 1
 set violations [detailed_route_num_drvs]
 report_stage_figures eco
 set handle [open $build_dir/eco_report.txt a]
+puts $handle "hold_cells_inserted $hold_cells_added"
 puts $handle "nets_rerouted $touched"
 puts $handle "violations $violations"
 close $handle

@@ -77,6 +77,11 @@ set route_macro_extension 2
 # scan input's hold 4 ps worse than the flow's final stage did.
 set eco_setup_margin 15
 set eco_hold_margin 6
+# The delay cell put ahead of a pin that hold repair left, and the setup
+# slack (ps) that a pin needs for it: HB1xp67 added 47 ps at SS to a scan
+# input's path in a placement-estimate trial
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_cell_setup_room 65
 
 # Fill
 # Cells of each threshold, since the placer keeps implants apart
