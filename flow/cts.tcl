@@ -8,6 +8,15 @@ read_level_sdc 0
 set_layer_parasitics
 set_dont_use $dont_use_cells
 
+# Gated clock nets that placement held against repair are free for the tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 # Clock wires
 # The platform's clock wire estimate is for thin layers. Our trees route on
 # M5 and above, so the tree builder gets that layer's resistance.
@@ -45,9 +54,14 @@ foreach inst [$block getInsts] {
 
 # Tree
 repair_clock_inverters
+set tree_args {}
+if {[info exists clock_macro_cluster_size]} {
+  lappend tree_args -macro_clustering_size $clock_macro_cluster_size \
+    -macro_clustering_max_diameter $clock_macro_cluster_diameter
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load {*}$tree_args
 set_propagated_clock [all_clocks]
 
 # Blocks on the tree

@@ -10,6 +10,12 @@ PARTITION := build/bsi_partition
 TOP := build/bsi_top
 STAMPS := build/stamps
 
+# Partition views for the top (rules below)
+VIEW_STAGE ?= 6_final
+VIEWS := $(PARTITION)/views
+VIEW_FILES := $(VIEWS)/bsi_partition.lef $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib \
+	$(VIEWS)/bsi_partition_tt.lib
+
 rtl_files = $(if $(wildcard $(1)),$(shell sed -e 's/[#].*//' -e '/^[ \t]*$$/d' -e '/^\/\//d' $(1)))
 PARTITION_RTL := $(call rtl_files,rtl/partition.f)
 TOP_RTL := $(call rtl_files,rtl/top.f)
@@ -117,10 +123,6 @@ $(PARTITION)/6_final.gds: $(PARTITION)/6_final.odb $(STAMPS)/bsi_partition-gds
 # Views for the top, one session per corner, so that each view has its own
 # corner's delays. VIEW_STAGE=4_place gives early views from the placed
 # partition; the top is finished on views of the routed one.
-VIEW_STAGE ?= 6_final
-VIEWS := $(PARTITION)/views
-VIEW_FILES := $(VIEWS)/bsi_partition.lef $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib \
-	$(VIEWS)/bsi_partition_tt.lib
 
 # A view whose content did not change keeps its date, so the top is not
 # rebuilt for a partition change that its views do not show

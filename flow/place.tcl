@@ -9,35 +9,22 @@ read_corner_libs SS $place_views
 source [file join $flow_dir scan.tcl]
 scan_swap_flops
 
-# Port registers held within reach of their edge
-if {[info exists port_regions]} {
-  set block [ord::get_db_block]
-  set rows_y0 {}
-  set rows_y1 {}
-  foreach row [$block getRows] {
-    lappend rows_y0 [[$row getBBox] yMin]
-    lappend rows_y1 [[$row getBBox] yMax]
-  }
-  set die [$block getDieArea]
-  foreach {name edge depth patterns} $port_regions {
-    set region [odb::dbRegion_create $block $name]
-    set reach [ord::microns_to_dbu $depth]
-    switch $edge {
-      east { odb::dbBox_create $region [expr {[$die xMax] - $reach}] [tcl::mathfunc::min {*}$rows_y0] [$die xMax] [tcl::mathfunc::max {*}$rows_y1] }
-      west { odb::dbBox_create $region [$die xMin] [tcl::mathfunc::min {*}$rows_y0] [expr {[$die xMin] + $reach}] [tcl::mathfunc::max {*}$rows_y1] }
+# Gated clock nets held against repair until the tree stage frees them
+# Until the tree is built the timer takes a clock gate's output for data. At
+# the top, setup repair put split, rebuffer and clone cells into the merger's
+# gated nets (951 register clock pins behind them), which the tree builder
+# then balanced as macros.
+if {[info exists hold_gated_nets] && $hold_gated_nets} {
+  set gated_nets 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr gated_nets
     }
-    set members 0
-    foreach inst [$block getInsts] {
-      foreach pattern $patterns {
-        if {[string match $pattern [$inst getName]]} {
-          $region addInst $inst
-          incr members
-          break
-        }
-      }
-    }
-    puts "Region $name: $members instances within $depth um of the $edge edge"
   }
+  puts "Gated clock nets held until the tree: $gated_nets"
 }
 read_level_sdc 0
 check_constraints

@@ -65,6 +65,11 @@ hierarchy -check -top $level
 yosys proc
 memory -nowiden -nordff
 
+# A register whose output the RTL marks keep stays a register of its own:
+# synthesis would otherwise merge equal pipeline stages, such as two ends'
+# copies of one level, into one register that drives both
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$*ff* %i
+
 # Coarse synthesis, then keep only the larger modules as hierarchy
 synth -top $level -run :fine
 foreach box [tee -q -s result.string select -list-mod =A:blackbox] {

@@ -9,8 +9,12 @@ module bsi_spine_pipe #(
     output logic [WIDTH-1:0] pipe_out
 );
 
-  logic             reset_q;
-  logic [WIDTH-1:0] stage_q[STAGES];
+  // Each pipe keeps its own registers: they are distance stages along the
+  // spine, and synthesis would otherwise merge pipes that carry the same
+  // signal (the intake's and the scheduler's hold, every reset stage) into
+  // one register that drives both ends of the spine.
+  (* keep *) logic             reset_q;
+  (* keep *) logic [WIDTH-1:0] stage_q[STAGES];
 
   always_ff @(posedge clk) begin
     reset_q <= ~run_sync;

@@ -66,11 +66,8 @@ set m8_m9_cut_pitch 0.114
 
 # Placement
 set place_density 0.55
-# The merger sits mid-spine, but its output and skid registers meet the
-# east-edge ports within half a cycle, so they stay in the spine's east end
-set port_regions {
-  det_port east 60 {u_merger/det_data* u_merger/det_valid* u_merger/skid_*}
-}
+# Gated clock nets stay out of repair until the tree (see place.tcl)
+set hold_gated_nets 1
 set place_views [dict create SS [file join $root_dir build bsi_partition views bsi_partition_ss.lib]]
 
 # Clock tree
@@ -83,6 +80,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set macro_clock_gate ICGx4_ASAP7_75t_R
+# The tree builder takes clock gates for macro sinks. By default it clustered
+# the top's 51 gates in groups of four across up to 424 um of the spine.
+set clock_macro_cluster_size 4
+set clock_macro_cluster_diameter 40
 # Partitions join the tree within this reach, counting this much wire delay
 set clock_block_reach 350
 set clock_wire_ps_per_um 0.3
@@ -104,6 +105,11 @@ set route_macro_extension 0
 # scan input's hold 4 ps worse than the flow's final stage did.
 set eco_setup_margin 15
 set eco_hold_margin 6
+# The delay cell put ahead of a pin that hold repair left, and the setup
+# slack (ps) that a pin needs for it: HB1xp67 added 47 ps at SS to a scan
+# input's path in a placement-estimate trial
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_cell_setup_room 65
 
 # Fill
 # Cells of each threshold, since the placer keeps implants apart
