@@ -1,56 +1,79 @@
 Partition sign-off
 ==================
 
-Run: ``signoff run signoff/bsi_partition.toml -j 8 --record`` on the partition built by ``make
-bsi_partition-gds`` at commit a604d22 (synthesis with register names kept, scan, clock tree, routing,
-the eco stage, fill and GDS).
+Run: ``signoff run signoff/bsi_partition.toml -j 6 --record`` (signoff 1.6d) on the partition built
+by ``make bsi_partition-gds`` from commit 6127896 (the eco stage with hold cells) and, from synthesis
+to global routing, from the databases of commit a604d22, whose netlist and stage scripts are the same
+for this level (see "Stages kept" below).
 
 ::
 
-   FAIL  slack        27 of 33 items passed, 110 s
-           fail hold/func/SS: -0.016567 ns (at least 0), scan_in[0] to u_input_fifo/entries[563]$_DFF_P_/SI; 1 of 19360 endpoints miss
-           fail hold/func/FF: -0.010047 ns (at least 0), scan_in[0] to u_input_fifo/entries[563]$_DFF_P_/SI; 3 of 19360 endpoints miss
-           (the same in shift, and at TT)
-   PASS  rtl          7 of 7 items passed, 466 s
-   PASS  gatesim      20 of 20 items passed, 706 s
-   PASS  routing      6 of 6 items passed, 638 s
-   PASS  drc          3 of 3 items passed, 727 s
-   PASS  ir           2 of 2 items passed, 807 s
-   SIGNOFF FAIL bsi_partition (not signed off): 26 passed; failed: slack
+   PASS  slack        33 of 33 items passed, 162 s
+   PASS  rtl          7 of 7 items passed, 495 s
+   PASS  gatesim      20 of 20 items passed, 924 s
+   PASS  routing      6 of 6 items passed, 766 s
+   PASS  drc          3 of 3 items passed, 866 s
+   PASS  ir           2 of 2 items passed, 892 s
+   PASS  mutants      2 of 2 items passed, 1060 s
+   SIGNOFF PASS bsi_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Every other check passed: lock, size, structure, design, placement, equiv, parasitics, electrical,
-corners, grid, crossings, lvs, macros, exceptions, constrained, clocks, sdc, bench, coverage, rtl,
-routing, gatesim, power, drc, ir and mutants. Antenna, frozen, rebuilt, levels, goals, faults and
-record had nothing to judge.
+The 27 checks that passed: lock, size, structure, design, lvs, parasitics, electrical, slack,
+corners, equiv, crossings, grid, macros, placement, exceptions, constrained, clocks, sdc, rtl, bench,
+coverage, power, routing, drc, ir, gatesim and mutants. Antenna (the kit has no antenna rules),
+frozen, rebuilt, levels, goals, faults and record had nothing to judge.
 
-.. list-table:: Figures of the run
+.. list-table:: Figures of the run (report.json)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Setup slack, func, SS / TT / FF
-     - +10.2 / +89.7 / +127.2 ps
-   * - Hold slack, SS / TT / FF
-     - -16.6 / -13.0 / -10.0 ps (one path)
-   * - Clock latency, skew, port skew
-     - 290.8 ps, 75.7 ps, 42.5 ps
-   * - Power in the workload (estimate, bank power from Liberty and the 0.14 mW figure)
+     - +10.2 / +92.5 / +131.5 ps
+   * - Hold slack, func, SS / TT / FF
+     - +11.5 / +8.3 / +4.4 ps (the same in shift)
+   * - Clock latency, skew, port skew, clock slew
+     - 290.8 ps, 75.7 ps, 42.5 ps, 55.0 ps
+   * - Power in the workload (estimate: bank power from the typical-only Liberty and the 0.14 mW figure)
      - 9.44 mW, of which banks 3.50 mW and clock 2.07 mW
    * - Static IR drop (estimate, same power)
      - 0.53% (3.68 mV) against the partition's 0.6%
-   * - Cell area, wire length
-     - 7,080.9 um², 294 mm
+   * - Cells placed, cell area, utilization
+     - 44,446, 7,081.1 um², 60.39%
+   * - Wire length, vias, router violations, DRC violations
+     - 293,972 um, 450,631, 0, 0
+   * - Coverage, mutants (all, control)
+     - 100% lines, 100% branches; 90%, 85%
 
-The only miss is the hold check from ``scan_in[0]`` to the first flop of chain 0. That flop sits in
-an input-FIFO entry behind its clock gate, so its clock arrives at 346 ps while the port's data
-counts from the mean arrival (270 ps) with a minimum delay of zero. The eco stage's hold repair
-inserted 121 hold buffers elsewhere and left this endpoint (``RSZ-0064 Unable to repair all hold
-checks within margin``). A hold cell ahead of that pin, added by ``insert_buffer`` in the eco stage,
-is the next step. A first attempt at that loop crashed OpenROAD before it touched the design, and it
-was not committed.
+Before and after
+----------------
 
-Changes against the first routed partition (``runs/partition_route.rst``): register names kept
-through synthesis made the rtl check pass (it had failed 4,826 registers); the bench's power-up fixes
-made gatesim pass (20 of 20); the ICGx4 bank gates, smaller clock clusters, the write before
-extraction and fill without decaps made electrical, clocks, routing and drc pass; the eco stage took
-the halo output from -2.8 ps to a pass.
+The run of commit a604d22 failed slack on one path: hold -16.6 ps at SS (-10.0 ps at FF) from
+``scan_in[0]`` to the chain head ``u_input_fifo/entries[563]$_DFF_P_/SI``, which sits behind an
+input-FIFO clock gate, so its clock arrives at 346 ps while the port's data counts from the mean
+arrival (270 ps) with a minimum delay of zero. The eco stage's hold repair had left it::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The eco stage now puts a delay cell (HB1xp67) right ahead of every endpoint that hold repair leaves
+under its margin, where the pin's setup slack leaves at least 65 ps. On this run it placed three::
+
+   ECO: hold cell ahead of u_input_fifo/entries[563]$_DFF_P_/SI (hold slack -16.346064, setup slack 114.126488)
+   ECO: hold cell ahead of u_cfar/det_valid$_SDFF_PP0_/SI (hold slack -0.597938, setup slack 66.772812)
+   ECO: hold cell ahead of u_input_fifo/initial_credits_q[3]$_SDFFE_PP1P_/SI (hold slack 2.524772, setup slack 95.479294)
+   ECO: 3 hold cells inserted
+
+The flow's own extraction after fill read hold +4.6 ps and setup +17.4 ps; sign-off reads +4.4 ps and
++10.2 ps. A first attempt at this loop crashed OpenROAD (signal 11 in
+``sta::Properties::getProperty(PathEnd*)``): querying a pin's setup slack starts a new timing update
+that frees the paths still being read, so the loop now reads every path's properties first.
+
+Stages kept
+-----------
+
+Between a604d22 and this run, synthesis, placement and the clock-tree stage gained steps for the top
+that do nothing at this level: the synthesis step acts only on registers whose output the RTL marks
+keep (the partition's RTL marks none, and a fresh synthesis gave a byte-identical netlist), the
+placement step runs only where the level's settings ask for it, and the tree stage's steps act on
+hardened blocks on the root clock net, on nets held by placement and on port patterns from the
+settings, none of which the partition has. Their content stamps were refreshed and the partition
+was not rebuilt from synthesis for this run; ``make`` from a clean checkout rebuilds it in full.
