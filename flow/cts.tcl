@@ -106,7 +106,7 @@ if {[llength $held]} {
       lassign [$inst getLocation] tx ty
       set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
       if {$distance > $clock_block_reach} continue
-      set cost [expr {abs($arrival + $clock_wire_ps_per_um * $distance - $target)}]
+      set cost [expr {abs($arrival + $clock_block_buffer_ps + $clock_wire_ps_per_um * $distance - $target)}]
       if {$cost < $best_cost} {
         set best_cost $cost
         set best $tap
@@ -115,10 +115,108 @@ if {[llength $held]} {
     if {$best eq {}} {
       error "no tree buffer within $clock_block_reach um of [[$iterm getInst] getName]"
     }
+    # A buffer of its own at the tree buffer drives the wire to the block, so
+    # the tree does not carry that wire: hung straight on the tree, the eight
+    # wires slowed every register below the taps by 150 ps
     lassign $best inst arrival
-    $iterm connect [[$inst findITerm Y] getNet]
-    puts [format "  %s on %s (%.1f ps)" [[$iterm getInst] getName] [$inst getName] $arrival]
+    set name [[$iterm getInst] getName]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_block_buffer] clkbuf_block_$name]
+    $driver setLocation {*}[$inst getLocation]
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [[$inst findITerm Y] getNet]
+    set block_net [odb::dbNet_create $block clknet_block_$name]
+    $block_net setSigType CLOCK
+    [$driver findITerm Y] connect $block_net
+    $iterm connect $block_net
+    puts [format "  %s on %s (%.1f ps) through clkbuf_block_%s" $name [$inst getName] $arrival $name]
   }
+  global_connect
+}
+
+# Port registers near the mean arrival
+# Port budgets count from the mean arrival at the registers, so a register on
+# a port path must sit near that mean. Along the top's 900 um spine the tree
+# left the port registers at the ends up to 110 ps late. Each ungated one that
+# is off by more than the tolerance moves to the tree buffer within reach whose
+# arrival, with the wire, comes nearest the mean, a few registers a buffer.
+if {[info exists clock_port_patterns]} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  # Every path property is read before the next query
+  set port_registers {}
+  foreach port [get_ports $clock_port_patterns] {
+    set points {}
+    if {[get_property $port direction] eq "input"} {
+      foreach path [find_timing_paths -from $port -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend points [get_full_name [get_property $path endpoint]]
+      }
+    } else {
+      foreach path [find_timing_paths -to $port -group_path_count 1000 -endpoint_path_count 1000] {
+        lappend points [get_full_name [get_property $path startpoint]]
+      }
+    }
+    foreach point $points {
+      set pin [get_pins -quiet $point]
+      if {$pin eq ""} continue
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} [$inst getName]]} continue
+    lappend taps [list $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+  }
+  set moved 0
+  set kept 0
+  set added [dict create]
+  foreach name [dict keys $port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL"} continue
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    if {abs($arrival - $register_mean) <= $clock_port_tolerance} continue
+    # Only a register on the free tree moves; a gated one keeps its gate
+    set driver ""
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getName]
+      }
+    }
+    if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} $driver]} {
+      incr kept
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_cost [expr {abs($arrival - $register_mean)}]
+    foreach tap $taps {
+      lassign $tap tap_inst tap_arrival
+      if {[dict exists $added [$tap_inst getName]] && [dict get $added [$tap_inst getName]] >= $clock_port_tap_load} continue
+      lassign [$tap_inst getLocation] tx ty
+      set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+      if {$distance > $clock_port_reach} continue
+      set cost [expr {abs($tap_arrival + $clock_wire_ps_per_um * $distance - $register_mean)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $tap_inst
+      }
+    }
+    if {$best eq {}} {
+      incr kept
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect [[$best findITerm Y] getNet]
+    dict incr added [$best getName]
+    incr moved
+  }
+  puts [format "Port registers: %d found, mean arrival %.1f ps, %d moved to other tree buffers, %d gated or without a nearer buffer" \
+    [dict size $port_registers] $register_mean $moved $kept]
 }
 
 # Constraints again, now that port budgets follow the built tree

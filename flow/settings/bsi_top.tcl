@@ -87,6 +87,16 @@ set clock_macro_cluster_diameter 40
 # Partitions join the tree within this reach, counting this much wire delay
 set clock_block_reach 350
 set clock_wire_ps_per_um 0.3
+# Each block's clock comes through a buffer of its own, counted at this delay
+set clock_block_buffer $clock_root_buffer
+set clock_block_buffer_ps 25
+# Registers on these ports' paths move to a tree buffer within reach (um)
+# when their arrival is off the mean by more than the tolerance (ps), at most
+# this many to a buffer
+set clock_port_patterns {stream_* det_* beam_*}
+set clock_port_tolerance 20
+set clock_port_reach 80
+set clock_port_tap_load 6
 set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
