@@ -97,15 +97,26 @@ if {[llength $held]} {
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
     lappend taps [list $inst $arrival]
   }
+  # With clock_block_from_root, every block hangs on the root net ahead of the
+  # tree, since the tree's own root buffer already comes 130 ps after the
+  # port and the blocks at the spine's ends need 300 ps of wire
+  set root_loads {}
+  foreach load [$clock_net getITerms] {
+    lappend root_loads $load
+  }
   foreach iterm $held {
     lassign [$iterm getAvgXY] found x y
     set best {}
     set best_cost 1e9
+    if {[info exists clock_block_from_root] && $clock_block_from_root} {
+      set root [[lindex $root_loads 0] getInst]
+      set taps [list [list $root 0.0]]
+    }
     foreach tap $taps {
       lassign $tap inst arrival
       lassign [$inst getLocation] tx ty
       set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
-      if {$distance > $clock_block_reach} continue
+      if {$distance > $clock_block_reach && [llength $taps] > 1} continue
       set cost [expr {abs($arrival + $clock_block_buffer_ps + $clock_wire_ps_per_um * $distance - $target)}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -123,7 +134,11 @@ if {[llength $held]} {
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_block_buffer] clkbuf_block_$name]
     $driver setLocation {*}[$inst getLocation]
     $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect [[$inst findITerm Y] getNet]
+    if {[info exists clock_block_from_root] && $clock_block_from_root} {
+      [$driver findITerm A] connect $clock_net
+    } else {
+      [$driver findITerm A] connect [[$inst findITerm Y] getNet]
+    }
     set block_net [odb::dbNet_create $block clknet_block_$name]
     $block_net setSigType CLOCK
     [$driver findITerm Y] connect $block_net
@@ -225,6 +240,76 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
+
+# Blocks balanced among themselves
+# Halo links run pin to pin across channels that hold no cells, and their
+# budgets allow a neighbour's clock only a few ps off. The blocks at the ends
+# of the spine are 330 um from the root and came out up to 170 ps after the
+# middle ones (hold -32 ps on the links 5 to 4 and 2 to 3), so each earlier
+# block gets delay cells ahead of its clock pin, one a round, until it is
+# within the tolerance of the latest.
+if {[llength $held] && [info exists clock_block_delay_cell]} {
+  set pins {}
+  foreach iterm $held {
+    lappend pins [[$iterm getInst] getName]/clk
+  }
+  proc register_mean_arrival {} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  for {set round 0} {$round < $clock_block_delay_rounds} {incr round} {
+    set arrivals [dict create]
+    foreach pin $pins {
+      dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+    }
+    # The aim is the latest block, or the registers' mean less the blocks'
+    # insertion if that is later
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals] [expr {[register_mean_arrival] - $insertion}]]
+    set added 0
+    foreach pin $pins {
+      if {[dict get $arrivals $pin] >= $latest - $clock_block_tolerance} continue
+      set name [file dirname $pin]
+      lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
+      insert_buffer -buffer_cell $clock_block_delay_cell -load_pins [get_pins $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkdly_${round}_$name -net_name clknet_dly_${round}_$name
+      incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+  }
+  # Where the blocks still come later than the registers' mean less their
+  # insertion, the registers' whole tree waits for them behind delay cells
+  # on the root net
+  if {[info exists clock_block_from_root] && $clock_block_from_root} {
+    set tree_roots {}
+    foreach load $root_loads {
+      lappend tree_roots [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    lassign [[[lindex $root_loads 0] getInst] getLocation] rx ry
+    for {set round 0} {$round < $clock_block_delay_rounds} {incr round} {
+      set block_mean 0.0
+      foreach pin $pins {
+        set block_mean [expr {$block_mean + [get_property [get_pins $pin] arrival_max_rise] / [llength $pins]}]
+      }
+      set register_mean [register_mean_arrival]
+      if {$block_mean + $insertion - $register_mean <= $clock_block_tolerance} break
+      insert_buffer -buffer_cell $clock_block_delay_cell -load_pins $tree_roots \
+        -location [list [ord::dbu_to_microns $rx] [ord::dbu_to_microns $ry]] \
+        -buffer_name clkdly_root_$round -net_name clknet_dly_root_$round
+      estimate_parasitics -placement
+    }
+  }
+  foreach pin $pins {
+    puts [format "  %s at %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
+  }
+  puts [format "  registers' mean at %.1f ps" [register_mean_arrival]]
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_skew -setup
 report_clock_skew -hold
 

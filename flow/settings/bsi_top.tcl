@@ -87,9 +87,16 @@ set clock_macro_cluster_diameter 40
 # Partitions join the tree within this reach, counting this much wire delay
 set clock_block_reach 350
 set clock_wire_ps_per_um 0.3
-# Each block's clock comes through a buffer of its own, counted at this delay
+# Each block's clock comes through a buffer of its own, counted at this delay,
+# hung on the root net ahead of the tree
+set clock_block_from_root 1
 set clock_block_buffer $clock_root_buffer
 set clock_block_buffer_ps 25
+# Blocks are then balanced among themselves to this tolerance (ps) with
+# these delay cells, one a round
+set clock_block_delay_cell BUFx4_ASAP7_75t_L
+set clock_block_tolerance 10
+set clock_block_delay_rounds 16
 # Registers on these ports' paths move to a tree buffer within reach (um)
 # when their arrival is off the mean by more than the tolerance (ps), at most
 # this many to a buffer
