@@ -9,6 +9,11 @@ read_level_sdc 1
 set_routing_layers -clock $clock_layers -signal [join $signal_route_layers -]
 set route_args [list -output_drc $build_dir/drt_violations.rpt -output_maze $build_dir/drt_maze.log \
   -or_seed 7 -drc_report_iter_step 10 -verbose 1]
+# A level may stop the router's iterations early: at the top, 121 violations
+# stood from the fourth iteration to the twelfth
+if {[info exists route_end_iteration]} {
+  lappend route_args -droute_end_iter $route_end_iteration
+}
 detailed_route {*}$route_args
 
 # Antennas that the router leaves get a diode and a second pass

@@ -67,6 +67,44 @@ foreach {y0 y1} [list [$die yMin] $spine_bottom $spine_top [$die yMax]] {
   }
 }
 
+# Partition pins on M5 face the spine. A strap that runs over one to the
+# spine's edge leaves no way in: in detailed routing the straps shorted 44
+# routes to such pins and left 77 spacing errors. A strap stops short of the
+# edge wherever it would pass within reach of an M5 pin.
+set reach [ord::microns_to_dbu $m5_pin_keepout_width]
+set depth [ord::microns_to_dbu $m5_pin_keepout_depth]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} continue
+  set inst_box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 R180}} {
+    error "[$inst getName]: orientation $orient"
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[$geometry getTechLayer] ne $m5} continue
+        if {$orient eq "R0"} {
+          set pin_x0 [expr {[$inst_box xMin] + [$geometry xMin]}]
+          set pin_x1 [expr {[$inst_box xMin] + [$geometry xMax]}]
+          set top_edge [expr {[$geometry yMax] > [[$inst getMaster] getHeight] / 2}]
+        } else {
+          set pin_x0 [expr {[$inst_box xMax] - [$geometry xMax]}]
+          set pin_x1 [expr {[$inst_box xMax] - [$geometry xMin]}]
+          set top_edge [expr {[$geometry yMax] <= [[$inst getMaster] getHeight] / 2}]
+        }
+        set x0 [expr {$pin_x0 - $reach}]
+        set x1 [expr {$pin_x1 + $reach}]
+        if {$top_edge} {
+          lappend keepouts [odb::dbObstruction_create $block $m5 $x0 [$inst_box yMax] $x1 [expr {[$inst_box yMax] + $depth}]]
+        } else {
+          lappend keepouts [odb::dbObstruction_create $block $m5 $x0 [expr {[$inst_box yMin] - $depth}] $x1 [$inst_box yMin]]
+        }
+      }
+    }
+  }
+}
+
 pdngen
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout

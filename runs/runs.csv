@@ -9,3 +9,7 @@ route-2,bsi_partition,detailed route,10.3,0.0,2.7,0,0,7161.1,47584,71f6ce6,scan;
 route-3,bsi_partition,ECO after detailed route,17.4,0.0,-16.5,0,0,7175.2,47679,a604d22,flow's final extraction; register names kept; 538 nets rerouted by the ECO; one scan_in hold endpoint left (sign-off figures in runs/partition_signoff.rst)
 place-4,bsi_top,placement,-32.7,-2574.2,40.1,not run,not run,3525.9,22752,a604d22,scan; ties per load; west column; east-edge region; against views of route-2; top netlist synthesized before the memory mapping change of a604d22
 grt-1,bsi_top,global route,-86.4,-6565.2,-40.3,0,not run,4260.4,27569,a604d22,partitions hung on the built tree; detailed route stopped after 32 min in its first iteration (6433 violations at 80%) for lack of time
+route-4,bsi_partition,ECO after detailed route,17.4,0.0,4.6,0,0,7175.4,47682,6127896,three hold cells ahead of the endpoints that hold repair left; sign-off passes (runs/partition_signoff.rst)
+place-5,bsi_top,placement,-251.2,-9514.7,39.8,not run,not run,3569.6,22660,62ba125,gated clock nets held; pipe registers kept apart; worst beam_ready to u_scheduler/tag_valid placed 570 um from its port
+grt-2,bsi_top,global route,-81.4,-1666.6,-32.1,0,not run,3984.6,25683,358af6f,partitions on their own buffers; hold misses on the halo links 5 to 4 and 2 to 3
+grt-3,bsi_top,global route,-98.9,-8333.4,-71.7,0,not run,3998.6,25785,15f33fc,partitions from the root net and balanced; registers' mean 760 ps

@@ -47,5 +47,96 @@ Port registers
 --------------
 
 The placed top's worst paths ran from ``det_ready`` into the merger's 64 output registers and from
-those registers to ``det_data`` (62 and 18 of the failing endpoints). The merger sits mid-spine, so a
-region now holds its output and skid registers in the spine's last 60 um at the east edge.
+those registers to ``det_data`` (62 and 18 of the failing endpoints). A region was meant to hold the
+merger's output and skid registers in the spine's last 60 um. It never took effect: the global
+placer honours a region only through a group of instances, and the flow had added the instances to
+the region itself (see "Units at the ends" below).
+
+Gated clock nets in placement repair (commit 62ba125)
+------------------------------------------------------
+
+Until the tree is built, the timer takes a clock gate's output for data. Setup repair at placement
+put ``split``, ``rebuffer`` and ``clone`` cells into the merger's gated clock nets: in the placed top,
+543 register clock pins hung behind split cells, 373 behind rebuffer cells and 35 behind clone cells.
+The tree builder then took those cells for macro sinks and balanced them, and the registers' clock
+arrivals spread from 478 to 886 ps. Placement now holds every clock gate's output net
+(``dont_touch``) at the top, and the tree stage frees them; the placed top has no register clock pin
+behind a repair cell.
+
+Merged pipe registers (commit 62ba125)
+--------------------------------------
+
+With the gated nets held, the placed top missed by 262.7 ps, and 276 of its 397 failing endpoints
+came from one register, ``intake_hold``, placed at x = 512 um while the intake's cells sit at a mean
+x of 52 um. Synthesis had merged the test control's two hold pipes, one for the intake at the west
+end and one for the scheduler at the east end, into one register that drove both ends; likewise the
+spine pipes' 30 reset stages had become 3. ``bsi_spine_pipe`` now marks its registers ``keep`` and
+synthesis keeps every register whose output the RTL marks so (a change after the RTL freeze, for
+this placement report). The partition's netlist is the same byte for byte.
+
+Units at the ends (tried, not kept)
+-----------------------------------
+
+The plan puts the merger and the scheduler at the east end; the global placer spreads them over
+most of the spine (merger 55 to 897 um, scheduler 122 to 896 um), since both also talk to every
+partition. ``beam_ready`` reaches ``u_scheduler/tag_valid``, placed at x = 326 um, 570 um from its
+port. Trials at placement, none kept:
+
+- Regions through groups, bounded to the spine's rows: the global placer computed negative free
+  area (``Automatically adjusting to uniform density -0.1100``) and diverged (GPL-0304); less one row
+  at each end, it diverged later (GPL-0305).
+- A region as tall as the die: placed, but detailed placement could not bring 932 cells off the
+  partitions (DPL-0036); with a 2,000 x 600 um displacement allowance it legalized, and setup repair
+  then stopped with ``vector::_M_range_check``.
+- Cells moved after global placement into bands at the east edge (whole units, or only the cells on
+  the port paths): each left other fan-out behind, and the worst slack went to -377 ps and -690 ps.
+
+Clock tree (commits 358af6f, 15f33fc)
+-------------------------------------
+
+Hung straight on tree buffers, the partitions' clock wires (up to 350 um) slowed every register below
+their taps, from a mean of 468 ps to 618 ps. Each partition now gets its own buffer. Hung on tree
+buffers, the partitions at the spine's ends still came up to 170 ps after the middle ones, and
+global routing read -32 ps of hold on the halo links 5 to 4 and 2 to 3, which run pin to pin across
+channels that hold no cells. The partitions' buffers now hang on the root net, delay cells bring the
+earlier partitions to within 10 ps of the latest, and the register tree waits behind delay cells on
+the root net until its mean is the partitions' arrival plus their insertion (272 ps)::
+
+     u_partition_0/clk at 485.3 ps
+     u_partition_1/clk at 484.4 ps
+     ...
+     u_partition_5/clk at 467.3 ps
+     registers' mean at 760.0 ps
+
+Port registers more than 20 ps off the mean move to a tree buffer within 80 um nearer to it (five
+moved). The clock gates are clustered within 40 um (the builder had grouped them across 424 um).
+
+.. list-table:: Top runs of this pass (flow's own figures, slow corner setup, fast corner hold)
+   :header-rows: 1
+
+   * - Run (commit)
+     - Stage
+     - Setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Note
+   * - grt-1 (a604d22)
+     - global route
+     - -86.4 / -6,565
+     - -40.3
+     - partitions on tree buffers; merged registers; repair cells in gated nets
+   * - place-5 (62ba125)
+     - placement
+     - -251.2 / -9,515
+     - +39.8
+     - ideal clocks; beam_ready to tag_valid
+   * - grt-2 (358af6f)
+     - global route
+     - -81.4 / -1,667
+     - -32.1
+     - partitions on their own buffers; halo hold 5 to 4 and 2 to 3
+   * - grt-3 (15f33fc)
+     - global route
+     - -98.9 / -8,333
+     - -71.7
+     - partitions from the root, balanced; worst setup beam_ready and stream_valid, worst hold
+       beam_valid to beam_id inside the scheduler and stream_data inputs

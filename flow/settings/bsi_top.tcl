@@ -63,6 +63,10 @@ set bump_size 20.0
 set finger_width 2.0
 set finger_pitch 3.0
 set m8_m9_cut_pitch 0.114
+# An M5 strap stops this deep (um) short of the spine's edge where it would
+# pass within this width (um) of a partition's M5 pin
+set m5_pin_keepout_width 0.3
+set m5_pin_keepout_depth 1.0
 
 # Placement
 set place_density 0.55
@@ -116,6 +120,8 @@ set route_layer_adjustments {}
 # tiles, so the top extends them by none
 set route_critical_nets 10
 set route_macro_extension 0
+# Iterations of the detailed router at most
+set route_end_iteration 30
 
 # ECO
 # Margins over the flow's extraction. Sign-off read a halo output 13 ps and a
