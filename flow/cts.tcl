@@ -64,6 +64,42 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load {*}$tree_args
 set_propagated_clock [all_clocks]
 
+# Whether a cell hangs on the free clock tree: its input traces back through
+# buffers to the clock port's net without a clock gate on the way. A gate's
+# own subtree is named after its output net, which can end in _clk as the
+# free tree's names do: a name match had put two ungated merger registers on
+# the skid registers' gated clock.
+proc on_free_tree {inst clock_net} {
+  for {set step 0} {$step < 64} {incr step} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {$net eq $clock_net} {
+      return 1
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 # Blocks on the tree
 # Each block's clock pin joins the tree buffer near it whose arrival plus the
 # block's mean insertion (its view's clock tree paths) comes nearest the mean
@@ -91,7 +127,7 @@ if {[llength $held]} {
   puts [format "Blocks: register mean %.1f ps, block insertion %.1f ps, target %.1f ps" $register_mean $insertion $target]
   set taps {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![on_free_tree $inst $clock_net]} continue
     set output [[$inst getMaster] findMTerm Y]
     if {$output eq "NULL"} continue
     set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
@@ -182,7 +218,7 @@ if {[info exists clock_port_patterns]} {
   }
   set taps {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![on_free_tree $inst $clock_net]} continue
     lappend taps [list $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
   }
   set moved 0
@@ -196,13 +232,13 @@ if {[info exists clock_port_patterns]} {
     set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
     if {abs($arrival - $register_mean) <= $clock_port_tolerance} continue
     # Only a register on the free tree moves; a gated one keeps its gate
-    set driver ""
+    set driver {}
     foreach iterm [[$clock_iterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
-        set driver [[$iterm getInst] getName]
+        set driver [$iterm getInst]
       }
     }
-    if {![regexp {^(clkbuf|delaybuf)_.*_clk(_regs)?$} $driver]} {
+    if {$driver eq {} || ![on_free_tree $driver $clock_net]} {
       incr kept
       continue
     }
