@@ -80,6 +80,20 @@ dict for {name pins} $after {
   }
   incr touched
 }
+# A level may route every net again, keeping the guides: at the top, the
+# router stopped on a pin without an access point (DRT-1231) on a net that
+# the repair had not touched, next to cells that it had moved
+if {[info exists eco_route_all] && $eco_route_all} {
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
 puts "ECO: $touched nets to route again"
 global_route -end_incremental -verbose
 

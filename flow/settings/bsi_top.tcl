@@ -133,6 +133,8 @@ set eco_hold_margin 6
 # input's path in a placement-estimate trial
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_cell_setup_room 65
+# Every net is routed again after the repair (see eco.tcl)
+set eco_route_all 1
 
 # Fill
 # Cells of each threshold, since the placer keeps implants apart
