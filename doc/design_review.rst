@@ -39,8 +39,10 @@ First review
      - high
      - Each landing is a set of 2 um M9 fingers tied to 2 um M8 straps by via arrays. The fingers
        inside the footprints are the top's only supply pins.
-     - ``bsi_top`` sign-off drc and ir, not yet run: the top has reached global routing
-       (``runs/top_route.rst``)
+     - ``bsi_top`` sign-off drc and ir, run in the top's first full sign-off run
+       (``runs/top_signoff.rst``): drc fails only in the spine grid's M5-to-M8 via stacks (M6 width,
+       V6 spacing), none at the fingers; ir gave no figure, since the workload failed on that final
+       netlist, so the fingers' drop is not yet measured
    * - A1
      - R = 1, noise only, scale 2.0: about 580 detections a dwell exceed the 519 records that the
        output carries in 520 cycles.
@@ -82,8 +84,9 @@ First review
      - medium
      - Each bank's clock is gated by its access. The extra 0.14 mW a bank brings an accessed cycle to
        3 mW.
-     - ``bsi_partition`` sign-off power and ir, passed on the routed partition (``runs/partition_route.rst``,
-       ``runs/partition_signoff.rst``, power 9.44 mW and IR drop 0.53% as estimates)
+     - ``bsi_partition`` sign-off power and ir, passed in the partition's full sign-off run, which
+       signed it off (``runs/partition_signoff.rst``: power 9.44 mW and IR drop 0.53% against 0.6%,
+       both estimates resting on the bank power figure)
    * - C3
      - 13,600 um² for 25,000 cells is three times ASAP7's cell area, so the outline sat near 30%
        utilization, and the banks' pins are on their long edge.

@@ -212,14 +212,71 @@ clock check has only been seen failing, on a scratch tree, and not yet passing. 
 not run with extracted parasitics or with built trees, so the halo hold margin that the timing
 chapter asks it to show is not measured yet.
 
-On the routed partition of commit a604d22 (``build/bsi_partition/6_final.odb``):
+Final databases
+---------------
 
-::
+Run on the signed-off partition (``runs/partition_signoff.rst``) and on the top of its first full
+sign-off run (``runs/top_signoff.rst``), with the SPEF that those sign-off runs wrote
+(``build/signoff/NAME/parasitics/CORNER.spef``) and their final netlists:
 
-   bsi_partition: 44443 cells, LVT 18992, RVT 25393, SLVT 58 (0.13%, limit 28%)
-   cells 7080.9 um2, taps 94.4 um2, 8 macros 5617.9 um2, core 21185.2 um2
-   utilization 60.39% (target 56%, +4.39 points)
-   die 211.896 x 106.392 um, aspect 1.9917 (target 2.0 within 1%)
+.. list-table::
+   :header-rows: 1
 
-Both passed. The clock, IR and flat-timing checks were not run on final databases, since the top
-has none yet.
+   * - Check
+     - Input
+     - Figure
+     - Result
+   * - SLVT
+     - partition and top ``6_final.odb``
+     - partition 58 of 44,446 cells (0.13%); top 626 of 23,260 (2.69%)
+     - pass
+   * - Utilization
+     - partition ``6_final.odb``
+     - 60.39%, die 211.896 x 106.392 um (aspect 1.9917)
+     - pass
+   * - Clocks, partition, SS
+     - partition ``6_final.odb``, sign-off SPEF
+     - registers 257.5 to 333.3 ps (mean 290.8, skew 75.7), banks 281.9 to 321.0 ps
+     - pass (no limit inside the partition)
+   * - Clocks, partition, FF
+     - same
+     - registers 148.2 to 196.1 ps (mean 170.4, skew 47.9), banks 157.4 to 181.4 ps
+     - pass (no limit inside the partition)
+   * - Clocks, top
+     - top ``6_final.odb``, sign-off SPEF
+     - SS: registers 616.2 to 726.3 ps (skew 110.2), partition pins 413.5 to 460.9 ps; partitions
+       (pin plus 290.8 ps inside) and 1,190 spine port registers spread 135.5 ps. FF: spread 104.7 ps
+     - fail (limit 25 ps)
+   * - Flat timing, SS
+     - both final netlists, sign-off SPEF of the top and of each partition
+     - setup -343.9 ps (TNS -13,259.5 ps, all on spine links), hold +3.4 ps, halo setup +158.4 ps,
+       halo hold +114.6 ps
+     - fail
+   * - Flat timing, FF
+     - same
+     - setup +35.5 ps, hold -13.8 ps (inside the scheduler, as in sign-off), spine hold +0.2 ps,
+       halo hold +1.8 ps
+     - fail
+   * - IR sum
+     - both sign-off folders
+     - the top's ir section holds no ``ir_drop_pct``, since sign-off's ir could not run (the workload fails on that final netlist)
+     - fail
+
+The flat setup miss at SS runs from ``g_port[2].u_port.in_data[74]`` into partition 4's input FIFO,
+and most of it is one step: 956 ps from the top's buffer ``place7076`` (86.1 fF on its net, three
+loads) to the output of the partition's input hold cell ``hold4596`` (HB4xp67). The partition's own
+sign-off and the top's sign-off on the partition's views both read this link within its budget, and
+sign-off's worst top setup is -34.5 ps. Why the flat reading of that net is so slow (the SPEF of the
+two levels joined at the partition pin) was not found in this pass, so the flat setup figure at SS
+is not taken as the top's timing; it is listed as a miss of the script. The reading of the SPEF
+warned only of 16 halo nets whose port the partition SPEF did not connect (Warning 1655).
+
+``flat_timing.tcl`` picked the partitions by instance name (``u_partition_*``), which now also
+names the top's clock buffers for them (``clkbuf_block_u_partition_0``), and it stopped with ``188
+partition instances in the top, expected 8``. It now picks them by their cell.
+
+The top's clock check also stopped with ``the clock port drives 9 loads, so no tree is built``. The
+top does have a tree: the partitions' eight buffers now hang on the root net beside the register
+tree's delay chain, so that test, written for the partition's tree, is wrong for the top. It is a
+listed weakness of the script, not yet fixed. The flow balanced the partitions' clock pins to
+within 10 ps on its placement estimates, and the extracted top reads 47.4 ps among them at SS.

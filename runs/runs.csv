@@ -13,3 +13,6 @@ route-4,bsi_partition,ECO after detailed route,17.4,0.0,4.6,0,0,7175.4,47682,612
 place-5,bsi_top,placement,-251.2,-9514.7,39.8,not run,not run,3569.6,22660,62ba125,gated clock nets held; pipe registers kept apart; worst beam_ready to u_scheduler/tag_valid placed 570 um from its port
 grt-2,bsi_top,global route,-81.4,-1666.6,-32.1,0,not run,3984.6,25683,358af6f,partitions on their own buffers; hold misses on the halo links 5 to 4 and 2 to 3
 grt-3,bsi_top,global route,-98.9,-8333.4,-71.7,0,not run,3998.6,25785,15f33fc,partitions from the root net and balanced; registers' mean 760 ps
+route-5,bsi_top,detailed route,,,,0,0 (router),,,89fb798,seven iterations to 0 violations with the M5 straps short of the partition pins (121 stood before); no antenna violation
+eco-1,bsi_top,ECO after detailed route,-7.9,-7.9,-35.8,0,0 (router),4025.2,26086,89fb798,flow's final extraction; 22 hold cells; every net routed again after DRT-1231 in the incremental route; sign-off figures in runs/top_signoff.rst
+grt-4,bsi_top,global route,-111.1,-9396.6,-71.8,0,not run,3992.6,25746,025558b,taps traced to the clock port; detailed route stopped for lack of time

@@ -54,12 +54,14 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_verilog $partition_netlist
 read_verilog $top_netlist
 link_design bsi_top
-set partitions [get_cells u_partition_*]
+# Partitions by their cell, since the top's clock buffers for them carry
+# their names too (clkbuf_block_u_partition_0 and so on)
+set partitions [get_cells -filter "ref_name == bsi_partition" *]
 if {[llength $partitions] != 8} {
   fail "[llength $partitions] partition instances in the top, expected 8"
 }
 foreach instance $partitions {
-  if {[get_property $instance ref_name] ne "bsi_partition" || ![get_property $instance is_hierarchical]} {
+  if {![get_property $instance is_hierarchical]} {
     fail "[get_full_name $instance] is not linked to the partition netlist"
   }
 }

@@ -81,11 +81,9 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously outside and released through the two-flop synchronizer in the reset tree"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift scan_en holds every scan flop on its scan input, the reset synchronizer's too, so rst_n is sampled by nothing"
+# No entry for rst_n in shift: sign-off does not search the shift mode, which
+# only shifts the chains (scan_en holds every scan flop, the reset
+# synchronizer's too, on its scan input), and an entry there matched nothing.
 
 [[crossing]]
 scheme = "other"

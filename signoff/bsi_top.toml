@@ -27,3 +27,9 @@ ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "Chains 0 to 63 run through the partitions, whose chains are stitched in their own layout. The top's flops on clk become scan flops in four chains stitched after global placement, while the RTL ties scan_out[67:64] low. Functional operation holds scan_en low."
+
+# Record kind
+[[allow]]
+what = "constant_output"
+names = ["det_data[62]", "det_data[63]"]
+reason = "bits [63:60] of an output record give its kind, and the three kinds (0x1 detection, 0x2 end of beam, 0x3 status) keep bits 63 and 62 at zero (doc/interface.rst, records)"

@@ -1,0 +1,95 @@
+Top sign-off
+============
+
+First full run
+--------------
+
+Run: ``signoff run signoff/bsi_top.toml -j 12 --record`` (signoff 1.6d) on the top built by
+``make bsi_top-gds`` at commit 89fb798 with the ECO stage of the next commit's settings (every net
+routed again), against the partition views and GDS of the signed-off partition
+(``runs/partition_signoff.rst``). The top was detailed-routed with no violation in seven
+iterations, and the ECO's routing ended with none.
+
+::
+
+   PASS  lock, size, bench, design, coverage, grid, placement, parasitics, corners, macros,
+         mutants, constrained, exceptions, sdc, lvs, routing
+   FAIL  structure    5 of 6 items passed, 34 s
+           fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": det_data[62], det_data[63]
+   FAIL  equiv        5 of 6 items passed, 106 s
+           fail registers: 2 of 5795 registers' next states differ from the synthesised netlist: u_merger.det_valid, u_merger.skid_valid_q
+   FAIL  rtl          5 of 6 items passed, 1039 s
+           fail registers: 2 of 6776 registers' next states differ from the RTL: u_merger.det_valid, u_merger.skid_valid_q
+   FAIL  gatesim      9 of 20 items passed, 152 s
+           fail synth/test=stuck,stuck_bank=u_partition_5,u_bank_3,stuck_bit=63,stuck_value=0: ... BIST fail flags 0000000000000000, expected 0000080000000000
+           fail final/test=workload: ... BENCH FAIL cycle 3 (3000): got record 0000000000000000, expected | pass, end-of-beam slot 0 ...
+           (and the same at cycle 3 in every other final-netlist run)
+   ERROR power        0 of 1 items passed, 184 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL cycle 632 ...
+   ERROR ir           0 of 1 items passed, 184 s
+           error run: the workload test=workload fails on the final netlist ...
+   FAIL  crossings    7 of 8 items passed, 210 s
+           fail other/rst_n: rst_n: matches no crossing that an earlier entry has not taken
+   FAIL  electrical   7 of 13 items passed, 433 s
+           fail slew/func/SS: 19 pins over; worst place7461/A 0.4502 ns (at most 0.32), place7457/A 0.423 ns (at most 0.32)
+           (3 pins at TT, 1 at FF; the same in shift)
+   FAIL  slack        33 of 36 items passed, 436 s
+           fail setup/func/SS: -0.034457 ns (at least 0), beam_ready to u_scheduler/tag_valid$_DFF_P_/D; 41 of 13231 endpoints miss, by 0.3366 ns in all
+           fail hold/func/FF: -0.013761 ns (at least 0), u_scheduler/beam_valid$_DFF_P_/QN to u_scheduler/beam_id[2]$_SDFFE_PN0N_/SI; 6 of 13228 endpoints miss, by 0.04537 ns in all
+           (hold the same in shift)
+   FAIL  clocks       11 of 16 items passed, 627 s
+           fail port_skew/func/SS/clk: 0.054515 ns (at most 0.047059), u_scheduler/beam_id[2]$_SDFFE_PN0N_/CLK at 0.7179, mean 0.6634; 4 of 338 port registers over
+           fail slew/func/TT: 204.08 ps (at most 60), g_port[0].u_port.in_data[127]$_DFF_P_/CLK; 244 of 5795 pins over
+           (port skew also at TT and FF, clock slew also in shift)
+
+::
+
+   FAIL  drc          3 of 5 items passed, 2345 s
+           fail rule/M6.W.2: 768 of 'Max. vertical width of M6 : 640nm' at (530.40, 117.00) in bsi_top ... ; stock blocks have none
+           fail rule/V6.S.1-2-3: 59893 of 'Min. spacing between V6 : 45nm' at (535.99, 121.64) in bsi_top ... ; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+           note: the deck ran on 468 of the die's 2340 windows; --seed draws others
+   PASS  levels, goals
+   SIGNOFF FAIL bsi_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, drc, slack, clocks, electrical
+
+Figures (report.json): 17,117 synthesized cells, die 227,070 um², cell area 3,942.8 um², wire
+length 454,870 um, setup slack -34.5 ps, hold slack -13.8 ps, 26,922 timed endpoints.
+
+Diagnosis
+---------
+
+- ``equiv``, ``rtl``, the final-netlist ``gatesim`` runs, ``power`` and ``ir``: one cause. The tree
+  stage's port-register step took any buffer whose name ended in ``_clk`` for a tap on the free
+  clock tree. A clock gate's subtree is named after the gate's output net, and ``u_merger/skid_clk``
+  ends in ``_clk`` too, so the step moved ``u_merger/det_valid`` and ``u_merger/skid_valid_q`` onto
+  the skid registers' gated clock::
+
+     SDFHx1_ASAP7_75t_L \u_merger/det_valid$_DFF_P_  (.CLK(\clknet_3_5__leaf_u_merger/skid_clk ),
+
+  ``det_valid`` then rose three cycles after reset in every final-netlist run. Commit 025558b
+  counts a tap as free only if its input traces back through buffers to the clock port's net
+  without a clock gate. Because the workload fails on the final netlist, this run gives no power
+  and no IR figure for the top, so review case C1 (bump fingers, top drc and ir) has its drc but
+  not its ir.
+- ``structure``: bits 63 and 62 of an output record are always zero, since bits [63:60] give the
+  kind and there are three kinds (0x1 to 0x3). They are now listed under ``[[allow]]`` with that
+  reason.
+- ``crossings``: the ``[[crossing]]`` entry for ``rst_n`` in shift matched nothing, because
+  sign-off does not search the shift mode. It is removed, with a comment.
+- ``slack``: setup -34.5 ps on 41 endpoints, led by ``beam_ready`` into
+  ``u_scheduler/tag_valid``, a register that the placer put 570 um from its east-edge port (the
+  plan puts the scheduler at the east end; ``runs/top_route.rst`` lists the placement trials that
+  did not hold it there). Hold -13.8 ps on 6 endpoints inside the scheduler, from ``beam_valid`` to
+  ``beam_id[2]``'s scan input: ``beam_id[2]`` was one of the registers moved to another tree buffer.
+- ``clocks``: the port skew of 54.5 ps (limit 47.1 ps) is at ``beam_id[2]`` and three other port
+  registers, the same moved registers. The clock slew of 204 ps at TT (limit 60 ps) at 244 register
+  clock pins, led by the spine port registers of partition 0, was not diagnosed in this pass.
+- ``electrical``: 19 pins over the 320 ps slew limit at SS, led by two placement buffers
+  (``place7461``, ``place7457``); not diagnosed in this pass.
+- ``drc``: both rules lie in the spine's grid, in the via stacks from the M5 straps to the M8
+  straps (``add_pdn_connect -layers {M5 M8}`` in ``flow/pdn_top.tcl``, which has no
+  ``-cut_pitch``): V6 cuts 34 nm apart where the deck wants 45, and M6 landings wider than 640 nm.
+  The tool's own hint names the fix, a wider ``-cut_pitch`` on that connect; it is not yet made.
+- ``gatesim synth/test=stuck``: on the synthesized top the BIST read no fail flag for the bank
+  with a stuck bit (``u_partition_5``, ``u_bank_3``, bit 63). The partition's own run of the same
+  test passes; why the stuck bit does not show through the top's synthesized netlist was not
+  found in this pass.

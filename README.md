@@ -3,60 +3,72 @@
 Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.0625 GHz
 (941.18 ps). The top level `bsi_top` holds eight copies of one hardened partition
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
-own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The design is not signed
-off**: the open items are listed below and in `signoff/pending`.
+own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The partition is signed off
+(SIGNOFF PASS); the top is not.** The top's open items are listed below and in `signoff/pending`.
 
 ![routed partition](runs/bsi_partition_routed.png)
 
-The top after global routing, with its M8 and M9 mesh and bump fingers:
+The routed top, with its M8 and M9 mesh and bump fingers:
 
-![top level](runs/bsi_top_global_routed.png)
+![top level](runs/bsi_top_routed.png)
 
 ## Targets and results
 
-Partition figures come from the build of commit a604d22 and its sign-off run; the top's from the
-runs `place-4` and `grt-1` of `runs/runs.csv`, on the flow of the commit that follows it.
-Figures that rest on the typical-only bank model or on the bank power figure are estimates.
+Partition figures come from its sign-off run on the build of commit 6127896
+(`runs/partition_signoff.rst`); the top's from its first full sign-off run, on the build of commit
+89fb798 with every net routed again in the ECO stage (`runs/top_signoff.rst`), and from the flow's
+own stage reports of that build. Figures that rest on the typical-only bank model or on the bank
+power figure are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 520 cycles a dwell | 516 | bench `workload` |
+| Throughput | at most 520 cycles a dwell | 516 | bench `workload` (both sign-off runs) |
 | Stream and halo latency | at most 6 and 5 cycles | 6 and 4 | `make spine-latency` (`runs/spine_latency.rst`) |
-| Coverage | 90% lines and branches | 99.7% lines, 98.4% branches | `signoff run --only coverage` in CI |
-| Mutants | 85% all, 70% control | 93.3%, 100%; 2 survivors with reasons (`runs/mutants_survivors.txt`) | `signoff run --only mutants` in CI |
-| Partition cells | 25,000 estimate, 50,000 ceiling | 38,471 synthesized, 47,679 routed (CFAR_LANES 2; `runs/lanes.rst`) | `make bsi_partition-synth`, `-final` |
-| Top cells | 13,000 estimate, 26,000 ceiling | 17,134 synthesized, 22,752 placed | `make bsi_top-synth`, placement run `place-4` |
-| Partition outline | 2:1 at 56% | 211.896 x 106.392 um, 55.05% synthesized, 60% routed | `make check-floorplan`, final stage |
-| Partition timing (SS setup, FF hold) | met at sign-off | setup +10.2 ps (SS), hold -16.6 ps (SS) on one scan input path | `signoff run signoff/bsi_partition.toml` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack fails on that one hold path | same run (`runs/partition_signoff.rst`) |
-| Placed setup, top | about -47 ps or better | -32.7 ps | placement run `place-4` |
-| Top after global route | | setup -86.4 ps, hold -40.3 ps, no overflow | run `grt-1` (`runs/top_route.rst`) |
-| Top detailed route, GDS, sign-off | SIGNOFF PASS | not reached in this pass | |
-| SLVT share | at most 28% | 0.1% partition, 2.8% top | final and global-route reports |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167; 4 x 1,419 to 1,420; shift passes on the routed partition (8 chains) and on a placed top (68 chains) | `make check-floorplan`, `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
+| Coverage | 90% lines and branches | top 99.7% lines, 98.4% branches; partition bench 100%, 100% | `signoff run --only coverage` in CI; partition sign-off run |
+| Mutants | 85% all, 70% control | top 93.3%, 100%; partition 90%, 85%; survivors in `runs/mutants_survivors.txt` | CI; partition sign-off run |
+| Partition cells | 25,000 estimate, 50,000 ceiling | 38,463 synthesized, 44,446 placed (CFAR_LANES 2; `runs/lanes.rst`) | partition sign-off run |
+| Top cells | 13,000 estimate, 26,000 ceiling | 17,125 synthesized; size check passes (partitions not counted) | `make bsi_top-synth`; top sign-off run |
+| Partition outline | 2:1 at 56% | 211.896 x 106.392 um, 60.39% routed | `make check-utilization` |
+| Partition timing | met at sign-off | setup +10.2 ps (SS), hold +4.4 ps (FF) | partition sign-off run |
+| Partition power, IR (estimates) | IR at most 0.6% | 9.44 mW, 0.53% | partition sign-off run |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | partition sign-off run |
+| Top routing | no violation | detailed route and ECO route with 0 violations, no antenna violation | flow's `drt` and `eco` stages |
+| Top timing | met at sign-off | setup -34.5 ps (SS, 41 endpoints), hold -13.8 ps (FF, 6 endpoints) | top sign-off run |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (see below) | top sign-off run |
+| SLVT share | at most 28% | 0.13% partition, 2.69% top | `make check-slvt` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition (8 chains) and the routed top of the first full run (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
 
 ## Closed and open
 
 Closed: specification and review table (`doc/`), reference model, RTL of both levels, the
-self-checking bench (ten runs), the partition's bench entry, spine latency monitor and four-state
-simulation, SDC for both levels and modes, scan insertion and the shift simulation, and the flow to
-GDS with a scripted timing ECO, which has built the partition. The partition is routed, and `signoff run` has been run on it in
-full. RTL freeze is declared at commit e59d4c4, the last RTL change. Later RTL changes need a
-reason from a report, a review or a failing test.
+self-checking bench, spine latency monitor and four-state simulation, SDC for both levels and
+modes, scan insertion and the shift simulation, and the flow to GDS with a scripted timing ECO. The
+partition is signed off. Both levels have a routed database and a GDS built by `make`, and `signoff
+run` has been run in full on both. RTL freeze is declared at commit e59d4c4. One RTL change came
+after it, with its reason: `bsi_spine_pipe` marks its registers `keep`, because synthesis had
+merged the intake's and the scheduler's hold pipes into one register at the centre of the spine
+(276 failing paths in the top's placement, `runs/top_route.rst`).
 
 Open, with their figures in `signoff/pending`:
-- `bsi_partition` fails only `slack`: hold of -16.6 ps at SS (-10.0 ps at FF) from `scan_in[0]` to
-  the first flop of chain 0, which sits behind a late input-FIFO clock gate. The eco stage's hold
-  repair left it (`runs/partition_signoff.rst`). Power (9.44 mW) and IR drop (0.53% against 0.6%)
-  pass, as estimates resting on the bank power figure.
-- The top has been taken through global routing only. Its setup after global routing is -86.4 ps
-  and its hold -40.3 ps. The worst paths come from the spread of its own clock tree (about 130 ps
-  across the 900 um spine), which leaves port registers far from the mean arrival that the port
-  budgets count from (`runs/top_route.rst`). Its detailed routing, ECO, GDS and `signoff run` are
-  the next work. Its figures rest on the views of the partition before the last synthesis change.
-- The own checks (`make own-checks`) have been run only on earlier databases (`runs/own_checks.rst`).
-  The summed IR drop, flat timing and the top's clock balance need the routed top.
-
+- The top's first full sign-off run (SIGNOFF FAIL, 18 checks pass) fails equiv, rtl, gatesim,
+  power, ir, drc, slack, clocks, electrical, structure and crossings (`runs/top_signoff.rst`).
+  Structure (two record bits that are always zero) and crossings (an entry for a mode that
+  sign-off does not search) are settled in the configuration since, not yet rerun. One fault in the tree stage explains equiv, rtl, the
+  final-netlist gate simulations, power and ir: it moved two ungated merger registers onto a gated
+  clock. The fix is committed (025558b); the top was rebuilt with it through global routing
+  (setup -111.1 ps, hold -71.8 ps, run `grt-4`), and its detailed routing was stopped for lack of
+  time, so the top has not been signed off on a build with the fix.
+- Top drc: 768 M6 width and 59,893 V6 spacing markers in the spine grid's M5-to-M8 via stacks,
+  which need a wider `-cut_pitch`; not yet made.
+- Top setup misses by 34.5 ps on the `beam_ready` path into a scheduler register that the placer
+  put 570 um from its port; the global placer would not hold the scheduler at the east end
+  (trials in `runs/top_route.rst`). Hold misses by 13.8 ps inside the scheduler.
+- Top clock slew (204 ps at TT on 244 pins, limit 60 ps) and data slew (19 pins over at SS) were
+  not diagnosed. The top's synthesized-netlist `stuck` simulation does not see its stuck bank bit.
+- No top IR figure exists yet, so the summed IR drop and review case C1's ir are not measured;
+  C1's drc is in the top run (it fails, above). The own checks on final databases are in
+  `runs/own_checks.rst`: SLVT and utilization pass; flat timing, the top's clock balance and the
+  IR sum fail, and two of those results carry weaknesses of the scripts that are listed there.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS
