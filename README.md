@@ -53,7 +53,8 @@ Open, with their figures in `signoff/pending`:
 - The top's first full sign-off run (SIGNOFF FAIL, 18 checks pass) fails equiv, rtl, gatesim,
   power, ir, drc, slack, clocks, electrical, structure and crossings (`runs/top_signoff.rst`).
   Structure (two record bits that are always zero) and crossings (an entry for a mode that
-  sign-off does not search) are settled in the configuration since, not yet rerun. One fault in the tree stage explains equiv, rtl, the
+  sign-off does not search) are settled in the configuration since, and pass in a run of those
+  two checks alone on the same build (`signoff run --only lock,structure,crossings`). One fault in the tree stage explains equiv, rtl, the
   final-netlist gate simulations, power and ir: it moved two ungated merger registers onto a gated
   clock. The fix is committed (025558b); the top was rebuilt with it through global routing
   (setup -111.1 ps, hold -71.8 ps, run `grt-4`), and its detailed routing was stopped for lack of
