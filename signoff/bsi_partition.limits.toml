@@ -23,3 +23,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline: 2:1 at 56% utilization, from the synthesized cells with flops at
+# scan size and the eight banks (211.9 x 106.4 um with its core margin)
+[[goal]]
+figure = "die_area_um2"
+max = 22600

@@ -91,3 +91,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_dwell_cycles"
 max = 520
+
+# Outline: two rows of four partitions at their 56% outline, channels and
+# end columns of at most 10 um and the spine between the rows
+[[goal]]
+figure = "die_area_um2"
+max = 228000
