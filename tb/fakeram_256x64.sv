@@ -1,4 +1,13 @@
 // Bank model for simulation: a write replaces the word, and one bit of a chosen instance can be stuck
+
+// Banks that took the stuck bit, over every instance
+package fakeram_stuck_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  int selected_banks = 0;
+endpackage
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -7,6 +16,11 @@ module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in
 );
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import fakeram_stuck_pkg::selected_banks;
 
   logic [63:0] memory [256];
   logic [63:0] stuck_mask;
@@ -30,13 +44,17 @@ module fakeram_256x64 (
     return 1'b0;
   endfunction
 
-  // +stuck_bank=u_partition_5,u_bank_3 names the instance by comma-separated path components
+  // +stuck_bank=u_partition_5,u_bank_3 names the instance by comma-separated path components.
+  // The gate-level flattener renames every instance that it keeps to u_ and its netlist name
+  // (u_partition_5 becomes u_u_partition_5), so a component also matches with that prefix.
   function automatic bit selected(string path, string selection);
+    string token;
     int first;
     first = 0;
     for (int index = 0; index <= selection.len(); index++) begin
       if (index == selection.len() || selection[index] == ",") begin
-        if (index > first && !has_component(path, selection.substr(first, index - 1)))
+        token = selection.substr(first, index - 1);
+        if (index > first && !has_component(path, token) && !has_component(path, {"u_", token}))
           return 1'b0;
         first = index + 1;
       end
@@ -59,8 +77,18 @@ module fakeram_256x64 (
       void'($value$plusargs("stuck_value=%d", value));
       stuck_mask[bit_index] = 1'b1;
       stuck_value = value != 0 ? stuck_mask : '0;
+      selected_banks++;
       $display("note: bank %s reads bit %0d stuck at %0d", path, bit_index, value != 0);
     end
+  end
+
+  // Stop a run whose selection matches no bank. It would otherwise go on with every bank intact
+  // and blame the design for the missing fail flag.
+  initial begin : stuck_bit_check
+    string selection;
+    #1ps;
+    if ($value$plusargs("stuck_bank=%s", selection) && selected_banks == 0)
+      $fatal(1, "+stuck_bank=%s matches no bank", selection);
   end
 
   // Read data follows the edge, old contents on a write as in the kit's model
