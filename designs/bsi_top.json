@@ -28,6 +28,7 @@
     "rtl/bsi_merger_buffer.sv",
     "rtl/bsi_merger_event_queue.sv",
     "rtl/bsi_merger.sv",
+    "rtl/bsi_edge_skid.sv",
     "rtl/bsi_spine_detection.sv",
     "rtl/bsi_spine_return.sv",
     "rtl/bsi_tap.sv",

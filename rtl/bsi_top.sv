@@ -1,5 +1,6 @@
-// Top level: intake at the west end, scheduler and merger at the east end, TAP and BIST control
-// in the centre, and eight partitions along the spine in two rows
+// Top level: intake at the west end, scheduler and merger at the east end with their port registers
+// beside the east pins, TAP and BIST control in the centre, and eight partitions along the spine in
+// two rows
 module bsi_top
   import bsi_pkg::*;
   import bsi_top_pkg::*;
@@ -118,27 +119,71 @@ module bsi_top
 
   // Scheduler
 
-  logic      scheduler_tag_valid;
-  beam_tag_t scheduler_tag;
-  logic      scheduler_quiet;
-  logic      scheduler_retire;
-  logic      scheduler_hold;
+  logic       scheduler_beam_valid;
+  logic       scheduler_beam_ready;
+  logic [3:0] scheduler_beam_id;
+  beam_tag_t  scheduler_tag;
+  logic       scheduler_quiet;
+  logic       scheduler_retire;
+  logic       scheduler_hold;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   bsi_scheduler u_scheduler (
       .clk          (clk),
       .run_sync     (run_sync),
-      .beam_valid   (beam_valid),
-      .beam_ready   (beam_ready),
-      .beam_id      (beam_id),
+      .beam_valid   (scheduler_beam_valid),
+      .beam_ready   (scheduler_beam_ready),
+      .beam_id      (scheduler_beam_id),
       .config_valid (scheduler_config_valid),
       .config_header(east_control),
       .config_data  (east_data),
-      .tag_valid    (scheduler_tag_valid),
+      .tag_valid    (),
       .tag          (scheduler_tag),
       .quiet        (scheduler_quiet),
       .retire       (scheduler_retire),
       .bist_hold    (scheduler_hold)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Beam port registers
+  // Each beam carries its tag through the skid, and the tag goes west only once the beam has
+  // transferred at the port, so the expected-beam queue never holds a beam that waits for
+  // beam_ready. The scheduler's tag fields stand still from its offer to the cycle after.
+
+  logic                 beam_sent;
+  // the sent beam_id and the waiting beam's tag are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TAG_WIDTH+3:0] beam_sent_data;
+  logic [TAG_WIDTH-1:0] beam_waiting_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 beam_edge_idle;
+  beam_tag_t            beam_sent_tag;
+  logic                 beam_quiet;
+
+  bsi_edge_skid #(
+      .WIDTH    (TAG_WIDTH + 4),
+      .SENT_COPY(1'b1)
+  ) u_beam_edge (
+      .clk      (clk),
+      .run_sync (run_sync),
+      .in_valid (scheduler_beam_valid),
+      .in_ready (scheduler_beam_ready),
+      .in_data  ({scheduler_tag, scheduler_beam_id}),
+      .out_valid(beam_valid),
+      .out_ready(beam_ready),
+      .out_data ({beam_waiting_tag, beam_id}),
+      .sent     (beam_sent),
+      .sent_data(beam_sent_data),
+      .idle     (beam_edge_idle)
+  );
+
+  assign beam_sent_tag = beam_sent_data[TAG_WIDTH+3:4];
+
+  // the quiet level must also wait for the beams still in the skid and for their tags
+  assign beam_quiet = scheduler_quiet && beam_edge_idle;
+
+  tag_steady: assert property (@(posedge clk) disable iff (!run_sync)
+      scheduler_beam_valid && scheduler_beam_ready |=> scheduler_tag == $past(scheduler_tag));
 
   // Merger and detection spine
 
@@ -151,6 +196,9 @@ module bsi_top
   logic [PARTITIONS-1:0] merger_link_valid;
   logic [63:0]           merger_link_data[PARTITIONS];
   logic [PARTITIONS-1:0] merger_link_credit;
+  logic                  merger_det_valid;
+  logic                  merger_det_ready;
+  logic [63:0]           merger_det_data;
 
   bsi_merger u_merger (
       .clk            (clk),
@@ -165,10 +213,30 @@ module bsi_top
       .link_valid     (merger_link_valid),
       .link_data      (merger_link_data),
       .link_credit    (merger_link_credit),
-      .det_valid      (det_valid),
-      .det_ready      (det_ready),
-      .det_data       (det_data)
+      .det_valid      (merger_det_valid),
+      .det_ready      (merger_det_ready),
+      .det_data       (merger_det_data)
   );
+
+  // Detection port registers
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  bsi_edge_skid #(
+      .WIDTH(64)
+  ) u_det_edge (
+      .clk      (clk),
+      .run_sync (run_sync),
+      .in_valid (merger_det_valid),
+      .in_ready (merger_det_ready),
+      .in_data  (merger_det_data),
+      .out_valid(det_valid),
+      .out_ready(det_ready),
+      .out_data (det_data),
+      .sent     (),
+      .sent_data(),
+      .idle     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   bsi_spine_detection u_detection (
       .clk          (clk),
@@ -186,9 +254,9 @@ module bsi_top
   bsi_spine_return u_return (
       .clk                   (clk),
       .run_sync              (run_sync),
-      .scheduler_tag_valid   (scheduler_tag_valid),
-      .scheduler_tag         (scheduler_tag),
-      .scheduler_quiet       (scheduler_quiet),
+      .scheduler_tag_valid   (beam_sent),
+      .scheduler_tag         (beam_sent_tag),
+      .scheduler_quiet       (beam_quiet),
       .intake_tag_valid      (intake_tag_valid),
       .intake_tag            (intake_tag),
       .intake_quiet          (intake_quiet),
