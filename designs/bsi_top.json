@@ -84,6 +84,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=bist",
+      "+test=handshake",
+      "+test=portreset",
       "+test=stuck +stuck_bank=u_partition_5,u_bank_3 +stuck_bit=63 +stuck_value=0",
       "+test=flags +stuck_bank=u_ram +stuck_bit=63 +stuck_value=0"
     ]

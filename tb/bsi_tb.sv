@@ -32,6 +32,10 @@ module bsi_tb;
   localparam int PauseBist = 1;
   localparam int PauseReset = 2;
 
+  // Ready changes tied to a core reset
+  localparam int ReadyAtAssert = 1;
+  localparam int ReadyAtRelease = 2;
+
   localparam int ReadyHigh = 0;
   localparam int ReadyLow = 1;
   localparam int ReadyRandom = 2;
@@ -308,6 +312,16 @@ module bsi_tb;
   longint      bist_running_until;
   longint      capture_cycle;
 
+  // From the packet boundary that follows a BIST start to the last capture of done = 0, no beat
+  // may be taken and no new beam offered. The interface gives no latency for this hold, and the
+  // intake does take a beat or two past the boundary, so the check starts SyncMargin later.
+  bit          hold_requested;
+  longint      hold_request_cycle;
+  bit          hold_watch;
+  longint      hold_boundary;
+  longint      hold_first_activity;
+  longint      hold_running_until;
+
   function automatic bit phase_complete();
     return sink_group >= phase_first_group[sink_phase] + phase_groups[sink_phase];
   endfunction
@@ -463,6 +477,17 @@ module bsi_tb;
     last_progress = cycle;
   endtask
 
+  // First transfer on each port after a core reset, as an edge count from the release
+  longint      release_cycle;
+  bit [2:0]    reopened;
+
+  task automatic note_reopened(input int port, input string name);
+    if (sink_phase > 0 && !reopened[port]) begin
+      $display("note: first %s at edge %0d after rst_n rose", name, cycle + 1 - release_cycle);
+      reopened[port] = 1'b1;
+    end
+  endtask
+
   // Start a new phase after a core reset: nothing of the old one is owed any more
   task automatic new_phase();
     sink_phase++;
@@ -478,6 +503,11 @@ module bsi_tb;
     owed_beam.delete();
     owed_sequence.delete();
     answered = 0;
+    bist_watch = 1'b0;
+    hold_requested = 1'b0;
+    hold_watch = 1'b0;
+    release_cycle = cycle;
+    reopened = '0;
   endtask
 
   // Clock, cycle count, reset edge count and watchdog
@@ -504,23 +534,44 @@ module bsi_tb;
       fail($sformatf("no transfer or test access for %0d cycles", ProgressLimit));
   end
 
-  // Every output in every cycle: data 0 without valid, valids held until taken, quiet in reset
+  // Every output in every cycle: data 0 without valid, valids held until taken, quiet in reset.
+  // A valid that waits must hold through the first two edges of a reset as well, because the logic
+  // behind the port leaves normal operation only at the third.
   bit          det_held;
   logic [63:0] det_last;
   bit          beam_held;
   logic [3:0]  beam_last;
 
-  function automatic bit reset_window();
-    return !rst_n || high_edges < 3;
-  endfunction
-
   function automatic bit ports_quiet();
     return low_edges >= 3 && (rst_n ? high_edges <= 2 : high_edges == 0);
   endfunction
 
+  // Outputs as the rising edge left them. A valid/ready port output must not follow the inputs
+  // that change at the falling edge, since each edge's budget leaves no room for such a path.
+  logic         ready_at_edge;
+  logic         det_valid_at_edge;
+  logic [63:0]  det_data_at_edge;
+  logic         beam_valid_at_edge;
+  logic [3:0]   beam_id_at_edge;
+
+  always @(posedge clk) begin
+    #(Settle);
+    ready_at_edge = stream_ready;
+    det_valid_at_edge = det_valid;
+    det_data_at_edge = det_data;
+    beam_valid_at_edge = beam_valid;
+    beam_id_at_edge = beam_id;
+  end
+
   always @(negedge clk) begin
     #(Settle);
     if (judging) begin
+      if (stream_ready !== ready_at_edge || det_valid !== det_valid_at_edge
+          || det_data !== det_data_at_edge || beam_valid !== beam_valid_at_edge
+          || beam_id !== beam_id_at_edge)
+        fail($sformatf("port output changed between clock edges: stream_ready %b to %b, det_valid %b to %b, beam_valid %b to %b",
+                       ready_at_edge, stream_ready, det_valid_at_edge, det_valid, beam_valid_at_edge,
+                       beam_valid));
       if (ports_quiet() && (stream_ready || beam_valid || det_valid))
         fail($sformatf("port open in reset: stream_ready %b beam_valid %b det_valid %b (%0d low, %0d high edges)",
                        stream_ready, beam_valid, det_valid, low_edges, high_edges));
@@ -542,12 +593,13 @@ module bsi_tb;
       end
       det_ready = ready_pattern(det_mode, det_parameter, det_pattern_phase, det_random);
       #(Settle);
-      if (judging && !reset_window() && det_held && (!det_valid || det_data != det_last))
+      if (judging && !ports_quiet() && det_held && (!det_valid || det_data != det_last))
         fail($sformatf("det_valid or det_data changed before the transfer of %s", describe(det_last)));
       det_held = det_valid && !det_ready;
       det_last = det_data;
       if (judging && det_valid && det_ready) begin
         last_progress = cycle;
+        note_reopened(1, "record taken");
         if (trace)
           $display("trace %0d record %s", cycle, describe(det_data));
         consume_record(det_data);
@@ -567,14 +619,19 @@ module bsi_tb;
       beam_ready = ready_pattern(beam_mode, beam_parameter, beam_pattern_phase, beam_random)
                    && beam_count < beam_limit;
       #(Settle);
-      if (judging && !reset_window() && beam_held && (!beam_valid || beam_id != beam_last))
+      if (judging && !ports_quiet() && beam_held && (!beam_valid || beam_id != beam_last))
         fail($sformatf("beam_valid or beam_id changed before the transfer of beam %0d", beam_last));
+      if (hold_watch && beam_valid && !beam_held && cycle > hold_boundary + SyncMargin
+          && cycle < hold_first_activity)
+        hold_first_activity = cycle;
       beam_held = beam_valid && !beam_ready;
       beam_last = beam_id;
       if (bist_watch && beam_valid && cycle < bist_first_activity)
         bist_first_activity = cycle;
-      if (judging && beam_valid && beam_ready)
+      if (judging && beam_valid && beam_ready) begin
+        note_reopened(2, "beam taken");
         beam_transfer(beam_id);
+      end
     end
   end
 
@@ -697,6 +754,16 @@ module bsi_tb;
         fail($sformatf("beam shown or beat taken at cycle %0d while the BIST ran (done read 0 at %0d)",
                        bist_first_activity, bist_running_until + SyncMargin));
       bist_watch = 1'b0;
+    end
+    if (hold_watch && !captured[1])
+      hold_running_until = capture_cycle - SyncMargin;
+    if (hold_watch && captured[1]) begin
+      if (hold_first_activity < hold_running_until)
+        fail($sformatf("beat taken or beam offered at cycle %0d, after the packet boundary at %0d that honours the BIST start (done read 0 at %0d)",
+                       hold_first_activity, hold_boundary, hold_running_until + SyncMargin));
+      $display("note: stream and beam port held from cycle %0d to at least %0d around the BIST",
+               hold_boundary + SyncMargin, hold_running_until);
+      hold_watch = 1'b0;
     end
     start_level = new_level;
   endtask
@@ -849,6 +916,9 @@ module bsi_tb;
         last_progress = cycle;
         if (bist_watch && cycle < bist_first_activity)
           bist_first_activity = cycle;
+        if (hold_watch && cycle > hold_boundary + SyncMargin && cycle < hold_first_activity)
+          hold_first_activity = cycle;
+        note_reopened(0, "beat taken");
         if (trace)
           $display("trace %0d stream %h", cycle, beat);
         if (is_header && figure_on) begin
@@ -873,13 +943,26 @@ module bsi_tb;
     end
   endtask
 
-  task automatic core_reset(input int cycles, input int idle_edges);
+  task automatic ready_high();
+    det_mode = ReadyHigh;
+    det_hold = 0;
+    beam_mode = ReadyHigh;
+    beam_hold = 0;
+  endtask
+
+  task automatic core_reset(input int cycles, input int idle_edges, input int ready_flags);
+    $display("note: rst_n falls at cycle %0d with det_valid %b beam_valid %b stream_valid %b",
+             cycle, det_valid, beam_valid, stream_valid);
     rst_n = 1'b0;
     resetting = 1'b1;
+    if (ready_flags & ReadyAtAssert)
+      ready_high();
     fork
       begin
         repeat (cycles) @(negedge clk);
         rst_n = 1'b1;
+        if (ready_flags & ReadyAtRelease)
+          ready_high();
         new_phase();
         resetting = 1'b0;
       end
@@ -897,9 +980,11 @@ module bsi_tb;
       end
       tap_enqueue(TapStart, 128'h1, 0, 1'b0);
       tap_idle();
+      hold_requested = 1'b1;
+      hold_request_cycle = cycle;
       stream_idle(40);
     end else if (action == PauseReset) begin
-      core_reset(int'(argument[15:0]), int'(argument[23:16]));
+      core_reset(int'(argument[15:0]), int'(argument[23:16]), int'(argument[31:24]));
     end
   endtask
 
@@ -936,6 +1021,18 @@ module bsi_tb;
                 number == 0);
     end
     dwells_sent++;
+
+    // The start must reach the core well before this boundary, or the hold check is not armed
+    if (hold_requested) begin
+      if (cycle - hold_request_cycle < SyncMargin)
+        fail($sformatf("packet boundary only %0d cycles after the BIST start was written",
+                       cycle - hold_request_cycle));
+      hold_requested = 1'b0;
+      hold_watch = 1'b1;
+      hold_boundary = cycle;
+      hold_first_activity = 64'h7FFF_FFFF_FFFF_FFFF;
+      hold_running_until = cycle;
+    end
   endtask
 
   task automatic report_figures();
@@ -1001,6 +1098,14 @@ module bsi_tb;
     bist_first_activity = 0;
     bist_running_until = 0;
     capture_cycle = 0;
+    hold_requested = 1'b0;
+    hold_request_cycle = 0;
+    hold_watch = 1'b0;
+    hold_boundary = 0;
+    hold_first_activity = 0;
+    hold_running_until = 0;
+    release_cycle = 0;
+    reopened = '0;
     beam_phase = 0;
     beam_count = 0;
     beam_limit = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1081,7 +1186,7 @@ module bsi_tb;
           beam_hold = longint'(command[47:16]);
           beam_pattern_phase = 0;
         end
-        OpReset: core_reset(int'(command[15:0]), int'(command[23:16]));
+        OpReset: core_reset(int'(command[15:0]), int'(command[23:16]), int'(command[31:24]));
         OpTap: begin
           tap_enqueue(int'(command[7:0]), scenario[pc], longint'(command[39:8]), command[40]);
           pc++;
