@@ -511,6 +511,61 @@ Routing layers
      - M1 to M7
      - M8 and M9 mesh with the bump landings on M9
 
+Registered edge ports
+---------------------
+
+Each valid/ready port on the east edge has a two-entry skid buffer of its own (``bsi_edge_skid``)
+between its unit and its pins. ``u_det_edge`` sits between the merger and the ``det_*`` ports, and
+``u_beam_edge`` between the scheduler and the ``beam_*`` ports. The valid and data outputs come
+straight from the buffer's output register, and the ready returned to the merger or the scheduler is
+the buffer's own registered state. A ready input steers only the few registers in the table below,
+and a word that arrives while the output register waits goes to the skid register.
+
+.. list-table:: Edge registers
+   :header-rows: 1
+
+   * - Instance
+     - Registers
+     - Loaded by the ready input
+   * - ``u_det_edge``
+     - Output and skid registers of 64 data bits and a valid each (130 flops)
+     - ``det_ready``: output valid and data, skid valid
+   * - ``u_beam_edge``
+     - Output and skid registers of ``beam_id`` and the beam's 25-bit tag with a valid each, and a
+       copy of each transfer (90 flops)
+     - ``beam_ready``: output valid and data, skid valid, transfer copy valid
+
+The beam's tag rides through the skid with ``beam_id`` and goes west to the expected-beam queue from
+the transfer copy, one cycle after the port transfer. That is the same cycle as before, when the
+scheduler registered the transfer itself, so the queue still holds only beams that have been
+transferred. A BIST also waits for the beam buffer to empty and for its last tag to leave before the
+scheduler reports itself quiet, so no beam is shown once status code 4 is out. Both buffers clear
+from the reset synchronizer's output, so the ports still close at edge 3 of a core reset.
+
+The cost is one cycle of latency on each port and no throughput. A record now reaches ``det_valid``
+one cycle after it leaves the merger's output register, and a beam is offered two cycles after the
+scheduler issues it instead of one. The output still carries one record a cycle. The workload run of
+the bench at commit 3fe6fa9 measures 516 cycles a dwell, and ``make spine-latency`` on that commit
+gives 6 cycles for the stream and 4 for the halo, all three as before.
+
+The layout flow places every cell whose name starts with ``u_det_edge`` or ``u_beam_edge`` beside
+the east pins. Synthesis keeps the module whole, so all its registers carry the instance's name.
+Flattened into the top, the output registers had taken the port names (``det_data``). In the
+synthesis of commit 3fe6fa9 ``u_det_edge`` has 559 cells and ``u_beam_edge`` 318, and the top has
+18,051 cells against 17,125 before.
+
+We added the buffers after the top's first full sign-off run, whose setup missed by 34.5 ps at SS on
+the path from ``beam_ready`` into ``u_scheduler/tag_valid``. The global placer had put that register
+570 um from its port, because it would not hold the scheduler at the east end, and ``det_ready``
+fanned out into the merger's 64 output registers spread along the spine. With 515 ps of the 941.18
+ps cycle outside for the beam port and 470 ps for the detection port, a path from the pin across
+half the spine cannot close, while a register beside the pin can.
+
+The west edge is left as it is. ``stream_ready`` already comes from a register and ``stream_data``
+lands straight in the intake's two-entry input buffer, although ``stream_valid`` still reaches that
+buffer's 256 write enables (14 ps short at SS in the same run). A register stage in front of the
+intake would take the stream latency from 6 to 7 cycles, over the specification's 6.
+
 Clocking
 --------
 
