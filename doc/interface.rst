@@ -200,11 +200,11 @@ Configuration
 A configuration packet is collected in a staging register. Its third body beat moves the whole
 packet into the shadow registers in one step, so a frame never runs with a mix of old and new
 fields. The scheduler copies the shadow into the active set when it issues the first beam of a new
-frame. A beam is issued when it is first offered on the beam port (``beam_valid`` rises with it). A packet therefore applies to the first frame whose first beam is issued after the packet's
-last beat has reached the shadow (a fixed transport delay of a few cycles after the beat is
-accepted). If two packets arrive within one frame, the later one wins. Beams issued before the copy
-keep the configuration they were issued under, because each issued beam carries its slot, visit and
-scale with it.
+frame (see the beam port below for when a beam is issued). A packet therefore applies to the first
+frame whose first beam is issued after the packet's last beat has reached the shadow (a fixed
+transport delay of a few cycles after the beat is accepted). If two packets arrive within one
+frame, the later one wins. Beams issued before the copy keep the configuration they were issued
+under, because each issued beam carries its slot, visit and scale with it.
 
 After ``rst_n`` the active and shadow sets hold the identity codebook (``codebook[s] = s``), R = 1 and
 every scale at ``0x20`` (4.0).
@@ -221,10 +221,14 @@ Each transfer on the beam port has a sequence number. The first transfer after `
 transfer with one dwell whose header carries that beam and that sequence number, in transfer order.
 After ``rst_n`` upstream restarts its own count at 0 and discards every dwell it still holds.
 
-At most four transfers are outstanding, that is, transferred but not yet retired at the intake (see
-below). ``beam_valid`` stays low while four are outstanding, from the start of a BIST until its end,
-and during reset. A beam already offered stays offered until it is taken, even when a BIST is
-requested, so a BIST waits for ``beam_ready``. ``beam_id`` is 0 while ``beam_valid`` is low.
+The scheduler issues beams ahead of the port, and they are offered in issue order. At most three
+beams are issued but not yet transferred, the one offered on the port included. A beam that has no
+beam waiting ahead of it is offered two cycles after it is issued. At most four beams are issued but
+not yet retired at the intake (see below), so at most four transfers are outstanding, that is,
+transferred but not yet retired. ``beam_valid`` stays low while four are outstanding, from the start
+of a BIST until its end, and during reset. A beam already issued is offered and stays offered until
+it is taken, even when a BIST is requested, so a BIST waits for ``beam_ready``. ``beam_id`` is 0
+while ``beam_valid`` is low.
 
 Dwell header check
 ~~~~~~~~~~~~~~~~~~
@@ -431,7 +435,7 @@ when it has finished in all partitions. It then stays high, with the fail flags,
 starts or ``rst_n``. A tester writes start 1, polls until done reads 1, reads the fail flags and
 writes start 0 before the next run.
 
-The core honours a start at a packet boundary. The scheduler stops offering new beams, the intake
+The core honours a start at a packet boundary. The scheduler stops issuing new beams, the intake
 stops taking beats and every closed slot's pass finishes in all partitions and drains through the
 merger. No pass is discarded. The intake then emits status code 4, flushes the expected-beam queue
 and clears every slot's open flag and count. The banks are then tested. When done rises, a new frame

@@ -10,6 +10,8 @@ DOPPLER_BINS = 16
 PARTITIONS = 8
 BINS_PER_PARTITION = RANGE_BINS // PARTITIONS
 QUEUE_DEPTH = 4
+# Beams issued ahead of the beam port's transfers: the scheduler's offer and the port's two registers
+BEAMS_AHEAD = 3
 NO_LIMIT = 1 << 30
 RESET_SCALE = 0x20
 SUM_MAX = 0xFFFF
@@ -170,17 +172,17 @@ class Scheduler:
         self.slot = 0
         self.visit = 0
 
-    def update_shadow(self, config, shown_low, shown_high):
-        self.shadow_updates.append((shown_low, shown_high, config))
+    def update_shadow(self, config, issued_low, issued_high):
+        self.shadow_updates.append((issued_low, issued_high, config))
 
     def shadow_at(self, index):
         shadow = self.base_shadow
-        for shown_low, shown_high, config in self.shadow_updates:
-            if index >= shown_high:
+        for issued_low, issued_high, config in self.shadow_updates:
+            if index >= issued_high:
                 shadow = config
-            elif index >= shown_low:
-                raise ScenarioError(f"beam {index} may be shown before or after a configuration "
-                                    f"reaches the shadow ({shown_low} to {shown_high} shown)")
+            elif index >= issued_low:
+                raise ScenarioError(f"beam {index} may be issued before or after a configuration "
+                                    f"reaches the shadow ({issued_low} to {issued_high} issued)")
         return shadow
 
     def get(self, index):
@@ -212,7 +214,7 @@ class Block:
     """bsi_top from one core reset to the next.
 
     Beats go in as the intake accepts them, and events come out in the order the merger handles
-    them. There is no cycle timing: where an outcome depends on how many beams are already shown
+    them. There is no cycle timing: where an outcome depends on how many beams are already issued
     or transferred, the caller keeps bounds on that number, and a case that the bounds leave open
     is refused.
     """
@@ -251,16 +253,17 @@ class Block:
         self.fresh = False
         self.quiet += cycles
 
-    def presented_bounds(self):
-        """Bounds on the number of beams shown on the port so far, transferred or waiting.
+    def issued_bounds(self):
+        """Bounds on the number of beams the scheduler has issued so far, transferred or waiting.
 
-        The scheduler shows beam k once transfer k - 1 is done and the queue has room, and takes
-        the shadow for a frame's first beam at that moment, because beam_id cannot change while
-        beam_valid waits. The next beam counts as shown only after 8 quiet cycles.
+        The scheduler takes the shadow for a frame's first beam when it issues that beam. Up to
+        BEAMS_AHEAD issued beams wait for the beam port's transfers, and no more than the queue
+        allows are issued. The beam after the last transfer counts as issued only after 8 quiet
+        cycles.
         """
         settled = 1 if self.quiet >= 8 else 0
         low = min(self.issued_low + settled, self.head + QUEUE_DEPTH)
-        high = min(self.issued_high + 1, self.head + QUEUE_DEPTH)
+        high = min(self.issued_high + BEAMS_AHEAD, self.head + QUEUE_DEPTH)
         return low, max(low, high)
 
     def set_beam_limit(self, limit):
@@ -335,7 +338,7 @@ class Block:
             codebook += [field & 0xF, (field >> 4) & 0xF]
         scales = tuple(field & 0xFF for field in low_scales + high_scales)
         config = Config(self.staged_revisits, tuple(codebook), scales)
-        self.scheduler.update_shadow(config, *self.presented_bounds())
+        self.scheduler.update_shadow(config, *self.issued_bounds())
         self.state = "boundary"
 
     def _dwell_header(self, beam, sequence):
