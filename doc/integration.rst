@@ -181,9 +181,9 @@ Resets
 
 ``rst_n`` resets the core and may be asserted at any time, asynchronously. It must stay low for at
 least 16 ``clk`` cycles with ``clk`` running. Inside, it passes a two-flop synchronizer and a
-pipelined synchronous reset, so the ports go quiet from the third ``clk`` edge that samples it low,
-and ``stream_ready``, ``beam_valid`` and ``det_valid`` may rise from the third edge that samples it
-high. Dwell data is taken a few cycles later, once every partition has returned its input credits.
+pipelined synchronous reset, so ``stream_ready``, ``beam_valid`` and ``det_valid`` go low a fixed
+number of cycles after ``rst_n`` falls and may rise a fixed number after it rises. Dwell data is
+taken a few cycles later, once every partition has returned its input credits.
 ``trst_n`` resets the test port alone and asynchronously and never disturbs traffic.
 
 The order of release is:

@@ -142,8 +142,9 @@ This sequence was checked against the bench run ``test=bist`` of ``tb/bsi_tb.sv`
 bench run passed). That run loads TESTREG and writes the start level with the same scans, polls
 the test register with back-to-back 71-cycle scans and reads ``done`` at the seventh poll with no
 flag set, and its ``stuck`` run reads exactly the flag of its stuck bank. The 20,504 cycles and the
-wait of about 485 TCK cycles come from a Verilator simulation of the table's sequence on the same
-RTL with no traffic, which is not kept in the repository. In that simulation ``done`` read 0 after
+wait of about 485 TCK cycles come from a Verilator simulation of the table's sequence with no
+traffic, which is not kept in the repository. It gave the same figures on the RTL of commit b3a81d1
+and of commit 3fe6fa9, which added the skid buffers at the east ports. In that simulation ``done`` read 0 after
 480 cycles in Run-Test/Idle and 1 after 485 and 500, and the BIST never started with ``beam_ready``
 held low.
 
