@@ -120,7 +120,7 @@ by those of the new build.
      - 91.2
      - Top's first full sign-off run, ``runs/top_signoff.rst``
 
-In that build the port registers are not yet balanced: the port skew is 54.5 ps at SS against the
+In that build the port registers are not yet balanced. The port skew is 54.5 ps at SS against the
 47.1 ps that sign-off allows, and the partitions and the spine registers at their ports spread over
 135.5 ps against the 25 ps of the timing chapter. Both are among the open items below.
 
