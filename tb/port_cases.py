@@ -53,19 +53,19 @@ def handshake():
     run.beam_ready(READY_RANDOM, 224)
     run.dwell(targets=1)
 
-    # The frame's last beam waits at the port while a packet arrives. The next frame's first beam
-    # is offered only after that, so it takes the new set.
+    # The frame's last beam waits at the port while a packet arrives, with four beams issued that
+    # the intake has not retired. The next frame's first beam is issued only when the header of
+    # dwell 12 comes, after the packet, so it takes the new set.
     run.beam_limit(15)
-    for number in range(11, 14):
-        run.dwell(targets=1)
+    run.dwell(targets=1)
     run.beam_ready(READY_HIGH)
     run.wait_transfers(15)
     run.wait(20)
     run.configure(1, SHUFFLED, scales)
     run.wait(40)
     run.beam_limit(None)
-    run.dwell()
-    run.dwell()
+    for number in range(12, 16):
+        run.dwell()
 
     # Frame 1: slots 3, 4 and 11 give several hundred records each, so the output is full while
     # det_ready toggles, and the stream is throttled
