@@ -198,7 +198,11 @@ module bsi_top
   logic [PARTITIONS-1:0] merger_link_credit;
   logic                  merger_det_valid;
   logic                  merger_det_ready;
+  // record kinds 0x1 to 0x3 keep bits 63 and 62 at zero, so the port registers leave them out
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]           merger_det_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [61:0]           det_edge_data;
 
   bsi_merger u_merger (
       .clk            (clk),
@@ -222,21 +226,23 @@ module bsi_top
 
   /* verilator lint_off PINCONNECTEMPTY */
   bsi_edge_skid #(
-      .WIDTH(64)
+      .WIDTH(62)
   ) u_det_edge (
       .clk      (clk),
       .run_sync (run_sync),
       .in_valid (merger_det_valid),
       .in_ready (merger_det_ready),
-      .in_data  (merger_det_data),
+      .in_data  (merger_det_data[61:0]),
       .out_valid(det_valid),
       .out_ready(det_ready),
-      .out_data (det_data),
+      .out_data (det_edge_data),
       .sent     (),
       .sent_data(),
       .idle     ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign det_data = {2'b00, det_edge_data};
 
   bsi_spine_detection u_detection (
       .clk          (clk),
