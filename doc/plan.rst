@@ -528,7 +528,7 @@ and a word that arrives while the output register waits goes to the skid registe
      - Registers
      - Loaded by the ready input
    * - ``u_det_edge``
-     - Output and skid registers of 64 data bits and a valid each (130 flops)
+     - Output and skid registers of 62 data bits and a valid each (126 flops)
      - ``det_ready``: output valid and data, skid valid
    * - ``u_beam_edge``
      - Output and skid registers of ``beam_id`` and the beam's 25-bit tag with a valid each, and a
@@ -545,14 +545,15 @@ from the reset synchronizer's output, so the ports still close at edge 3 of a co
 The cost is one cycle of latency on each port and no throughput. A record now reaches ``det_valid``
 one cycle after it leaves the merger's output register, and a beam is offered two cycles after the
 scheduler issues it instead of one. The output still carries one record a cycle. The workload run of
-the bench at commit 3fe6fa9 measures 516 cycles a dwell, and ``make spine-latency`` on that commit
+the bench at commit 66e4249 measures 516 cycles a dwell, and ``make spine-latency`` on that commit
 gives 6 cycles for the stream and 4 for the halo, all three as before.
 
 The layout flow places every cell whose name starts with ``u_det_edge`` or ``u_beam_edge`` beside
 the east pins. Synthesis keeps the module whole, so all its registers carry the instance's name.
-Flattened into the top, the output registers had taken the port names (``det_data``). In the
-synthesis of commit 3fe6fa9 ``u_det_edge`` has 559 cells and ``u_beam_edge`` 318, and the top has
-18,051 cells against 17,125 before.
+Flattened into the top, the output registers had taken the port names (``det_data``). Record bits
+63 and 62 are zero in every record kind and get no register. In the synthesis of commit 66e4249
+``u_det_edge`` has 542 cells and ``u_beam_edge`` 318, and the top has 17,930 cells against 17,125
+before.
 
 We added the buffers after the top's first full sign-off run, whose setup missed by 34.5 ps at SS on
 the path from ``beam_ready`` into ``u_scheduler/tag_valid``. The global placer had put that register
