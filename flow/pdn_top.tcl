@@ -34,7 +34,11 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [dict get $m9_stra
   -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+# A stack from a 0.12 um M5 strap onto a 2 um M8 strap would leave M6
+# pads as tall as the M8 strap (over the 640 nm M6 width limit) and V6 cuts
+# 34 nm apart (45 nm is the least): the stack is one column of a few cuts
+add_pdn_connect -grid core -layers {M5 M8} -max_rows $m5_m8_max_rows \
+  -cut_pitch [list $m5_m8_cut_pitch $m5_m8_cut_pitch]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $m8_m9_cut_pitch]
 
 # Partitions join the mesh at their M7 straps
