@@ -600,12 +600,72 @@ data sees no extra skew. The CFAR engine, the halo registers and the BIST engine
 their own. The bank has one typical Liberty view, which is used at every corner, so every timing
 figure at the bank's pins is an estimate.
 
-The top's tree starts where ``clk`` enters the spine from the middle channel and runs west and east
-along the spine. It is balanced against the clock latency in the partition views, so a spine register
-next to a partition port sees the same clock arrival as the port register inside. The halo links
-between partitions are register to register with no top cell in between, so their hold margin depends
-on the arrival difference between two partitions. The partition's halo budgets carry a hold margin
-for this, and the top's flat timing checks it.
+The top's tree is a buffered trunk that we lay out ourselves, followed by small cluster trees for
+the spine's registers. The trunk is an H-tree on the spine's centre line. ``clk`` enters in the
+middle channel of the south row, and the port's own wire climbs the channel to the root buffer on
+the centre line, right between partition columns 1 and 2. From there two branches run west and east
+to the midpoints of the column pairs, and each of those splits again to the four partition columns.
+Every branch has the same length and the same buffers, so the eight partition clock pins are matched
+by construction and need no delay cells. At each column a leaf buffer drives the two partition pins
+(south and north, 20 um each way) and the root of that column's spine registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Wire length
+     - Buffers
+   * - Port to root
+     - 126.4 um (channel)
+     - root, ``BUFx16f``
+   * - Root to branch point (west, east)
+     - 221.9 um
+     - one repeater halfway, then the branch buffer
+   * - Branch point to column
+     - 111.0 um
+     - leaf buffer
+   * - Leaf to partition pin
+     - 20.1 um
+     - none
+   * - Leaf to spine registers
+     - column root, delay cells, cluster tree
+     - ``BUFx16f``, ``BUFx4``, ``BUFx12f`` and ``BUFx8``
+
+A spine register talks to a register inside a partition across a spine link or a halo link, and that
+register sees the partition pin's arrival plus the partition's own insertion (271.6 ps at SS, the
+mean of the clock tree paths in the partition's slow view). Each column's spine registers are
+therefore delayed behind delay cells at the column root until their mean arrival comes within 8 ps of
+the partition pins' mean plus that insertion. The cluster trees are built by the tree builder on the
+column roots and behind every clock gate. The tree builder does not balance a gate's tree against the
+free registers of its column, so a late gate group is moved to an earlier buffer of the same tree and
+an early one gets a delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (SS unless noted)
+     - Target
+   * - Insertion at the partition clock pins
+     - 350 ps
+   * - Spread among the eight partition pins
+     - 10 ps
+   * - Mean of the spine registers
+     - partition pins' mean plus 271.6 ps, within 8 ps for each column
+   * - Spread of the spine registers
+     - 80 ps, gated groups within 10 ps of their column where a buffer allows
+   * - Clock slew at every clock pin, partition pins included (TT)
+     - 60 ps
+
+The insertion at the partition pins is wire-bound. The trunk spans 480 um from the port to the
+farthest pin, and at SS each stage of a ``BUFx16f`` and about 110 um of M5-class wire costs 55 to 65
+ps, with another 80 ps in the port's own driver and channel wire. Shorter segments add buffer delay and
+longer ones add wire delay, so we found no split below about 330 ps. The total insertion that a
+register sees, about 610 ps at SS, is set by this trunk plus the partition's own tree. The measured
+figures of each build are in the clock tree stage's log and in ``runs/``.
+
+The halo links between partitions are register to register with no top cell in between, so their
+hold margin depends on the arrival difference between two partitions, which the trunk holds to a few
+ps. The partition's halo budgets carry a hold margin for this, and the top's flat timing checks it.
 
 The only crossings are between ``tck`` and ``clk``, in the TAP and BIST control at the top.
 

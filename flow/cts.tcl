@@ -37,32 +37,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Hardened blocks wait off the tree
-# With the blocks on it, the tree builder delayed the whole register tree by
-# their insertion and left the clock gates 480 ps ahead of their registers.
-# The blocks are hung on the built tree instead (see below).
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
-set held {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  if {$iterm eq "NULL" || [$iterm getNet] ne $clock_net} continue
-  lappend held $iterm
-  $iterm disconnect
-}
 
 # Tree
-repair_clock_inverters
-set tree_args {}
-if {[info exists clock_macro_cluster_size]} {
-  lappend tree_args -macro_clustering_size $clock_macro_cluster_size \
-    -macro_clustering_max_diameter $clock_macro_cluster_diameter
+# The top builds its own trunk to the partitions (clock_trunk.tcl)
+if {[info exists clock_trunk_buffer]} {
+  source [file join $flow_dir clock_trunk.tcl]
+} else {
+  repair_clock_inverters
+  set tree_args {}
+  if {[info exists clock_macro_cluster_size]} {
+    lappend tree_args -macro_clustering_size $clock_macro_cluster_size \
+      -macro_clustering_max_diameter $clock_macro_cluster_diameter
+  }
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load {*}$tree_args
+  set_propagated_clock [all_clocks]
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -dont_use_dummy_load {*}$tree_args
-set_propagated_clock [all_clocks]
 
 # Whether a cell hangs on the free clock tree: its input traces back through
 # buffers to the clock port's net without a clock gate on the way. A gate's
@@ -98,90 +91,6 @@ proc on_free_tree {inst clock_net} {
     set inst $driver
   }
   return 0
-}
-
-# Blocks on the tree
-# Each block's clock pin joins the tree buffer near it whose arrival plus the
-# block's mean insertion (its view's clock tree paths) comes nearest the mean
-# arrival at the top's registers, so both sides of every link see one clock.
-if {[llength $held]} {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set handle [open [dict get $timing_views SS]]
-  set view [read $handle]
-  close $handle
-  set paths {}
-  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
-  foreach kind {min max} {
-    if {![regexp [string map [list KIND $kind] $pattern] $view -> value]} {
-      error "no $kind clock tree path in the block's slow view"
-    }
-    lappend paths $value
-  }
-  set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-  set target [expr {$register_mean - $insertion}]
-  puts [format "Blocks: register mean %.1f ps, block insertion %.1f ps, target %.1f ps" $register_mean $insertion $target]
-  set taps {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]] || ![on_free_tree $inst $clock_net]} continue
-    set output [[$inst getMaster] findMTerm Y]
-    if {$output eq "NULL"} continue
-    set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-    lappend taps [list $inst $arrival]
-  }
-  # With clock_block_from_root, every block hangs on the root net ahead of the
-  # tree, since the tree's own root buffer already comes 130 ps after the
-  # port and the blocks at the spine's ends need 300 ps of wire
-  set root_loads {}
-  foreach load [$clock_net getITerms] {
-    lappend root_loads $load
-  }
-  foreach iterm $held {
-    lassign [$iterm getAvgXY] found x y
-    set best {}
-    set best_cost 1e9
-    if {[info exists clock_block_from_root] && $clock_block_from_root} {
-      set root [[lindex $root_loads 0] getInst]
-      set taps [list [list $root 0.0]]
-    }
-    foreach tap $taps {
-      lassign $tap inst arrival
-      lassign [$inst getLocation] tx ty
-      set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
-      if {$distance > $clock_block_reach && [llength $taps] > 1} continue
-      set cost [expr {abs($arrival + $clock_block_buffer_ps + $clock_wire_ps_per_um * $distance - $target)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $tap
-      }
-    }
-    if {$best eq {}} {
-      error "no tree buffer within $clock_block_reach um of [[$iterm getInst] getName]"
-    }
-    # A buffer of its own at the tree buffer drives the wire to the block, so
-    # the tree does not carry that wire: hung straight on the tree, the eight
-    # wires slowed every register below the taps by 150 ps
-    lassign $best inst arrival
-    set name [[$iterm getInst] getName]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $clock_block_buffer] clkbuf_block_$name]
-    $driver setLocation {*}[$inst getLocation]
-    $driver setPlacementStatus PLACED
-    if {[info exists clock_block_from_root] && $clock_block_from_root} {
-      [$driver findITerm A] connect $clock_net
-    } else {
-      [$driver findITerm A] connect [[$inst findITerm Y] getNet]
-    }
-    set block_net [odb::dbNet_create $block clknet_block_$name]
-    $block_net setSigType CLOCK
-    [$driver findITerm Y] connect $block_net
-    $iterm connect $block_net
-    puts [format "  %s on %s (%.1f ps) through clkbuf_block_%s" $name [$inst getName] $arrival $name]
-  }
-  global_connect
 }
 
 # Port registers near the mean arrival
@@ -277,75 +186,6 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 
-# Blocks balanced among themselves
-# Halo links run pin to pin across channels that hold no cells, and their
-# budgets allow a neighbour's clock only a few ps off. The blocks at the ends
-# of the spine are 330 um from the root and came out up to 170 ps after the
-# middle ones (hold -32 ps on the links 5 to 4 and 2 to 3), so each earlier
-# block gets delay cells ahead of its clock pin, one a round, until it is
-# within the tolerance of the latest.
-if {[llength $held] && [info exists clock_block_delay_cell]} {
-  set pins {}
-  foreach iterm $held {
-    lappend pins [[$iterm getInst] getName]/clk
-  }
-  proc register_mean_arrival {} {
-    set arrivals {}
-    foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-      lappend arrivals [get_property $pin arrival_max_rise]
-    }
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  }
-  for {set round 0} {$round < $clock_block_delay_rounds} {incr round} {
-    set arrivals [dict create]
-    foreach pin $pins {
-      dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
-    }
-    # The aim is the latest block, or the registers' mean less the blocks'
-    # insertion if that is later
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals] [expr {[register_mean_arrival] - $insertion}]]
-    set added 0
-    foreach pin $pins {
-      if {[dict get $arrivals $pin] >= $latest - $clock_block_tolerance} continue
-      set name [file dirname $pin]
-      lassign [[[$block findInst $name] findITerm clk] getAvgXY] found x y
-      insert_buffer -buffer_cell $clock_block_delay_cell -load_pins [get_pins $pin] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkdly_${round}_$name -net_name clknet_dly_${round}_$name
-      incr added
-    }
-    if {$added == 0} break
-    estimate_parasitics -placement
-  }
-  # Where the blocks still come later than the registers' mean less their
-  # insertion, the registers' whole tree waits for them behind delay cells
-  # on the root net
-  if {[info exists clock_block_from_root] && $clock_block_from_root} {
-    set tree_roots {}
-    foreach load $root_loads {
-      lappend tree_roots [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    }
-    lassign [[[lindex $root_loads 0] getInst] getLocation] rx ry
-    for {set round 0} {$round < $clock_block_delay_rounds} {incr round} {
-      set block_mean 0.0
-      foreach pin $pins {
-        set block_mean [expr {$block_mean + [get_property [get_pins $pin] arrival_max_rise] / [llength $pins]}]
-      }
-      set register_mean [register_mean_arrival]
-      if {$block_mean + $insertion - $register_mean <= $clock_block_tolerance} break
-      insert_buffer -buffer_cell $clock_block_delay_cell -load_pins $tree_roots \
-        -location [list [ord::dbu_to_microns $rx] [ord::dbu_to_microns $ry]] \
-        -buffer_name clkdly_root_$round -net_name clknet_dly_root_$round
-      estimate_parasitics -placement
-    }
-  }
-  foreach pin $pins {
-    puts [format "  %s at %.1f ps" $pin [get_property [get_pins $pin] arrival_max_rise]]
-  }
-  puts [format "  registers' mean at %.1f ps" [register_mean_arrival]]
-  detailed_placement
-  estimate_parasitics -placement
-}
 report_clock_skew -setup
 report_clock_skew -hold
 

@@ -64,7 +64,7 @@ $(eval $(call stamp,bsi_top-synth,cat rtl/partition.f rtl/top.f $(TOP_RTL) $(FLO
 $(eval $(call stamp,bsi_top-floorplan,$(call stage_inputs,bsi_top,Floorplan,floorplan_top.tcl)))
 $(eval $(call stamp,bsi_top-pdn,$(call stage_inputs,bsi_top,Power grid,pdn_top.tcl)))
 $(eval $(call stamp,bsi_top-place,$(call stage_inputs,bsi_top,Placement,place.tcl scan.tcl)))
-$(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl)))
+$(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl clock_trunk.tcl)))
 $(eval $(call stamp,bsi_top-grt,$(call stage_inputs,bsi_top,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
 $(eval $(call stamp,bsi_top-eco,$(call stage_inputs,bsi_top,ECO,eco.tcl extract.tcl)))

@@ -34,6 +34,97 @@ set_dont_use $dont_use_cells
 # SLVT stays out of placement and design repair, so that only timing repair can use it
 set_dont_use *_ASAP7_75t_SL
 
+# Edge-port registers beside their pins
+# The placer spread the east-edge port logic along the spine (a register on
+# beam_ready's path sat 570 um from its pin), so each edge unit's registers
+# are placed against the core edge level with their ports and fixed there.
+# A register that drives a port goes to the row of that port, the others to
+# the middle of the unit's ports.
+if {[info exists edge_units]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows [lsort -command {apply {{a b} {
+    expr {[lindex [$a getOrigin] 1] - [lindex [$b getOrigin] 1]}
+  }}} [$block getRows]]
+  set cursors [dict create]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach {prefix patterns} $edge_units {
+    set port_y [dict create]
+    set east 0
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {![llength [lmap pattern $patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      dict set port_y [$bterm getNet] [expr {([$box yMin] + [$box yMax]) / 2}]
+      set east [expr {[$box xMin] > ([$core xMin] + [$core xMax]) / 2}]
+    }
+    if {![dict size $port_y]} {
+      error "edge unit $prefix: no port matches $patterns"
+    }
+    set middle [expr {[tcl::mathop::+ {*}[dict values $port_y]] / [dict size $port_y]}]
+    set registers {}
+    foreach inst [$block getInsts] {
+      if {![string match $prefix/* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+      set y $middle
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [dict exists $port_y [$iterm getNet]]} {
+          set y [dict get $port_y [$iterm getNet]]
+        }
+      }
+      lappend registers [list $inst $y]
+    }
+    if {![llength $registers]} {
+      error "edge unit $prefix: no registers"
+    }
+    foreach entry [lsort -integer -index 1 $registers] {
+      lassign $entry inst y
+      set width [[$inst getMaster] getWidth]
+      # The row nearest the wanted height with room left, from the edge inwards
+      set best {}
+      foreach row $rows {
+        lassign [$row getOrigin] row_x row_y
+        set row_box [$row getBBox]
+        if {![dict exists $cursors $row]} {
+          dict set cursors $row [expr {$east ? [$row_box xMax] : [$row_box xMin]}]
+        }
+        set cost [expr {abs($row_y + [$row_box dy] / 2 - $y)}]
+        if {$best ne {} && $cost >= $best_cost} continue
+        set best $row
+        set best_cost $cost
+      }
+      set site [[$best getSite] getWidth]
+      lassign [$best getOrigin] row_x row_y
+      set cursor [dict get $cursors $best]
+      set x [expr {$east ? $cursor - $width : $cursor}]
+      set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+      # Step past cells already placed in the row, such as taps
+      set moved 1
+      while {$moved} {
+        set moved 0
+        foreach box $placed {
+          lassign $box x0 y0 x1 y1
+          if {$y0 >= $row_y + [[$best getBBox] dy] || $y1 <= $row_y || $x1 <= $x || $x0 >= $x + $width} continue
+          set x [expr {$east ? $row_x + (($x0 - $width - $row_x) / $site) * $site : $row_x + (($x1 - $row_x + $site - 1) / $site) * $site}]
+          set moved 1
+        }
+      }
+      $inst setOrient [$best getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      dict set cursors $best [expr {$east ? $x : $x + $width}]
+      set box [$inst getBBox]
+      lappend placed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "Edge unit $prefix: [llength $registers] registers fixed beside [dict size $port_y] ports"
+  }
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
 

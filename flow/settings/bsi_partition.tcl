@@ -59,8 +59,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 14
 set clock_cluster_diameter 30
 set macro_clock_gate ICGx4_ASAP7_75t_R
-set clock_block_reach 150
-set clock_wire_ps_per_um 0.3
 # Flat timing of the hierarchy reads hold a few ps worse than the block alone
 set hold_margin 6
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

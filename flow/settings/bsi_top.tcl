@@ -63,6 +63,9 @@ set bump_size 20.0
 set finger_width 2.0
 set finger_pitch 3.0
 set m8_m9_cut_pitch 0.114
+# Spine stacks from M5 to M8: cut pitch (um) and cut rows a stack
+set m5_m8_cut_pitch 0.078
+set m5_m8_max_rows 6
 # An M5 strap stops this deep (um) short of the spine's edge where it would
 # pass within this width (um) of a partition's M5 pin
 set m5_pin_keepout_width 0.3
@@ -72,6 +75,8 @@ set m5_pin_keepout_depth 1.0
 set place_density 0.55
 # Gated clock nets stay out of repair until the tree (see place.tcl)
 set hold_gated_nets 1
+# Edge units whose registers are fixed beside their ports before placement
+set edge_units {u_det_edge {det_*} u_beam_edge {beam_*}}
 set place_views [dict create SS [file join $root_dir build bsi_partition views bsi_partition_ss.lib]]
 
 # Clock tree
@@ -88,19 +93,22 @@ set macro_clock_gate ICGx4_ASAP7_75t_R
 # the top's 51 gates in groups of four across up to 424 um of the spine.
 set clock_macro_cluster_size 4
 set clock_macro_cluster_diameter 40
-# Partitions join the tree within this reach, counting this much wire delay
-set clock_block_reach 350
+# Trunk from the clock port to the partition pins and the spine's columns,
+# with a repeater at most this far (um) apart
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_trunk_segment 115
+# Clock gates whose registers come more than the tolerance (ps) off their
+# column's free registers move to a buffer within reach (um), or get a delay
+# cell, for a few rounds
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_gate_tolerance 10
+set clock_gate_reach 150
+set clock_gate_rounds 10
+# Each column's registers are delayed, one cell a round, to within the
+# tolerance (ps) of the partition pins plus the partition's insertion
+set clock_spine_tolerance 8
+set clock_spine_delay_rounds 24
 set clock_wire_ps_per_um 0.3
-# Each block's clock comes through a buffer of its own, counted at this delay,
-# hung on the root net ahead of the tree
-set clock_block_from_root 1
-set clock_block_buffer $clock_root_buffer
-set clock_block_buffer_ps 25
-# Blocks are then balanced among themselves to this tolerance (ps) with
-# these delay cells, one a round
-set clock_block_delay_cell BUFx4_ASAP7_75t_L
-set clock_block_tolerance 10
-set clock_block_delay_rounds 16
 # Registers on these ports' paths move to a tree buffer within reach (um)
 # when their arrival is off the mean by more than the tolerance (ps), at most
 # this many to a buffer
