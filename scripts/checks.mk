@@ -14,6 +14,8 @@ CLOCKS_TOP_DATABASE ?= build/bsi_top/5_cts.odb
 # Parasitics as a pattern in which % stands for the corner; empty estimates them from placement
 CLOCKS_PARTITION_SPEF ?=
 CLOCKS_TOP_SPEF ?=
+# The partition's timing view for its insertion at the top, % for the corner; empty takes the flow's
+CLOCKS_PARTITION_VIEW ?=
 IR_PARTITION ?= build/signoff/bsi_partition
 IR_TOP ?= build/signoff/bsi_top
 FLAT_CORNERS ?= SS FF
@@ -38,7 +40,6 @@ check-slvt:
 check-utilization:
 	DATABASE=$(UTILIZATION_DATABASE) $(check_openroad) scripts/check_utilization.tcl
 
-# The top adds each partition's inner latency from the partition's run
 check-clocks: check-clocks-partition check-clocks-top
 
 check-clocks-partition:
@@ -50,11 +51,13 @@ check-clocks-partition:
 	done; \
 	exit $$status
 
-check-clocks-top: check-clocks-partition
+check-clocks-top:
+	mkdir -p $(CHECKS)
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		LEVEL=bsi_top CORNER=$$corner THREADS=$(CHECK_THREADS) DATABASE=$(CLOCKS_TOP_DATABASE) \
-		SPEF=$(subst %,$$corner,$(CLOCKS_TOP_SPEF)) $(check_openroad) scripts/check_clocks.tcl || status=1; \
+		SPEF=$(subst %,$$corner,$(CLOCKS_TOP_SPEF)) PARTITION_VIEW=$(subst %,$$corner,$(CLOCKS_PARTITION_VIEW)) \
+		$(check_openroad) scripts/check_clocks.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -67,6 +70,6 @@ flat-timing:
 	for corner in $(FLAT_CORNERS); do \
 		CORNER=$$corner SDC_MODE=func TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 		TOP_SPEF=$(subst %,$$corner,$(FLAT_TOP_SPEF)) PARTITION_SPEF=$(subst %,$$corner,$(FLAT_PARTITION_SPEF)) \
-		REPORT=$(CHECKS)/flat_timing_$$corner.txt $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+		REPORT=$(CHECKS)/flat_timing_$$corner.txt $(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl || status=1; \
 	done; \
 	exit $$status
