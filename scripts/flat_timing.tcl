@@ -146,27 +146,98 @@ foreach side {max min} check {setup hold} {
   dict set figures "$check halo" [worst $side $halo_pins]
 }
 
+# Slew and load on nets that cross a partition's boundary
+# Neither level's sign-off judges these: the top's reading ends at a view
+# pin that has no limit and whose checks take no slew, and the partition's
+# reading ends at its own budget.
+proc owner {pin} {
+  global partition_names
+  set name [get_full_name $pin]
+  foreach partition $partition_names {
+    if {[string first $partition/ $name] == 0} {
+      return $partition
+    }
+  }
+  return top
+}
+
+proc crosses_boundary {pin} {
+  set own [owner $pin]
+  foreach other [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]] {
+    if {[owner $other] ne $own} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set partition_names [lmap instance $partitions {get_full_name $instance}]
+with_output_to_variable electrical {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set boundary {slew {} capacitance {}}
+set kind ""
+foreach line [split $electrical "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Pin\s+Limit\s} $line]} continue
+  if {$line in {"max slew" "max capacitance"}} {
+    set kind [lindex $line 1]
+    continue
+  }
+  if {$kind eq "" || ![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
+    fail "cannot read the line '$line' of report_check_types"
+  }
+  set pin [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+  if {[llength $pin] != 1} {
+    fail "cannot find the pin $name of report_check_types"
+  }
+  if {[crosses_boundary $pin]} {
+    dict lappend boundary $kind [list $name $value $limit]
+  }
+}
+foreach kind {slew capacitance} unit {ps fF} {
+  set entries [lsort -real -decreasing -index 1 [dict get $boundary $kind]]
+  if {[llength $entries]} {
+    lassign [lindex $entries 0] name value limit
+    dict set figures "boundary $kind" [format "%d pins over the limit, worst %.1f %s at %s (limit %.1f %s)" \
+      [llength $entries] $value $unit $name $limit $unit]
+  } else {
+    dict set figures "boundary $kind" "within the limit"
+  }
+}
+
 set summary [list "Flat timing of bsi_top, corner $corner, mode $::env(SDC_MODE)" \
   "top $top_netlist $top_spef" "partition $partition_netlist $partition_spef"]
 if {!$with_parasitics} {
   lappend summary "no parasitics and ideal clocks: only the reading is tested"
 }
 dict for {name value} $figures {
-  lappend summary [format "%-14s %s" $name [expr {$value eq "" ? "no path" : [format "%.1f ps" $value]}]]
+  if {[string match boundary* $name]} {
+    lappend summary [format "%-20s %s" $name $value]
+  } else {
+    lappend summary [format "%-20s %s" $name [expr {$value eq "" ? "no path" : [format "%.1f ps" $value]}]]
+  }
 }
 set handle [open $report w]
 puts $handle [join $summary "\n"]
 close $handle
 puts [join $summary "\n"]
 
-# Worst paths across the boundary
+# Worst paths across the boundary, then the boundary pins over a limit
 foreach side {max min} {
   foreach group [list $spine_pins $halo_pins] {
     report_checks -path_delay $side -through $group -group_path_count 3 -format full_clock_expanded \
       -fields {cap slew fanout} -digits 1 >> $report
   }
 }
-puts "Worst paths across the boundary in $report"
+set handle [open $report a]
+foreach kind {slew capacitance} {
+  foreach entry [lsort -real -decreasing -index 1 [dict get $boundary $kind]] {
+    puts $handle [format "boundary %-12s %s %.1f (limit %.1f)" $kind {*}$entry]
+  }
+}
+close $handle
+puts "Worst paths and boundary pins in $report"
 
 set failures {}
 dict for {name value} $figures {
@@ -177,6 +248,11 @@ dict for {name value} $figures {
 foreach name {"setup wns" "hold wns"} {
   if {[dict get $figures $name] < 0} {
     lappend failures "$name is [format %.1f [dict get $figures $name]] ps"
+  }
+}
+foreach kind {slew capacitance} {
+  if {[llength [dict get $boundary $kind]]} {
+    lappend failures "[llength [dict get $boundary $kind]] pins on nets across a partition boundary are over their $kind limit"
   }
 }
 foreach message $failures {
