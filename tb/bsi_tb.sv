@@ -28,6 +28,7 @@ module bsi_tb;
   localparam byte OpTarget = 8'h0D;
   localparam byte OpStreamGaps = 8'h0E;
   localparam byte OpMaxCycles = 8'h0F;
+  localparam byte OpBistBeamHold = 8'h10;
 
   localparam int PauseBist = 1;
   localparam int PauseReset = 2;
@@ -313,10 +314,19 @@ module bsi_tb;
   longint      capture_cycle;
 
   // From the packet boundary that follows a BIST start to the last capture of done = 0, no beat
-  // may be taken and no new beam offered. The interface gives no latency for this hold, and the
-  // intake does take a beat or two past the boundary, so the check starts SyncMargin later.
+  // may be taken and no beam issued. The interface gives no latency for this hold, and the intake
+  // does take a beat or two past the boundary, so the check starts SyncMargin later. A beam waiting
+  // at the port then may have two issued beams behind it, which are offered in turn.
   bit          hold_requested;
+  bit          hold_beams_counted;
+  int          hold_beams_left;
   longint      hold_request_cycle;
+
+  // Beams that the next BIST start finds issued and waiting at the beam port, and for how long.
+  // The limit is lowered at once, because the scheduler issues four beams ahead of the headers.
+  int          start_beams_waiting;
+  longint      start_beams_cycles;
+  longint      start_beams_limit;
   bit          hold_watch;
   longint      hold_boundary;
   longint      hold_first_activity;
@@ -621,9 +631,17 @@ module bsi_tb;
       #(Settle);
       if (judging && !ports_quiet() && beam_held && (!beam_valid || beam_id != beam_last))
         fail($sformatf("beam_valid or beam_id changed before the transfer of beam %0d", beam_last));
-      if (hold_watch && beam_valid && !beam_held && cycle > hold_boundary + SyncMargin
-          && cycle < hold_first_activity)
-        hold_first_activity = cycle;
+      if (hold_watch && cycle > hold_boundary + SyncMargin) begin
+        if (!hold_beams_counted) begin
+          hold_beams_left = beam_valid ? 2 : 0;
+          hold_beams_counted = 1'b1;
+        end else if (beam_valid && !beam_held) begin
+          if (hold_beams_left == 0 && cycle < hold_first_activity)
+            hold_first_activity = cycle;
+          else if (hold_beams_left > 0)
+            hold_beams_left--;
+        end
+      end
       beam_held = beam_valid && !beam_ready;
       beam_last = beam_id;
       if (bist_watch && beam_valid && cycle < bist_first_activity)
@@ -972,16 +990,29 @@ module bsi_tb;
   endtask
 
   task automatic pause_dwell(input int action, input longint argument);
+    longint limit_after;
+    longint waiting_cycles;
     if (action == PauseBist) begin
       stream_idle(0);
-      if (beam_count < argument) begin
-        wait (beam_count >= argument);
+      limit_after = start_beams_waiting > 0 ? start_beams_limit : beam_limit;
+      if (beam_count < beam_limit) begin
+        wait (beam_count >= beam_limit);
         @(negedge clk);
       end
       tap_enqueue(TapStart, 128'h1, 0, 1'b0);
       tap_idle();
       hold_requested = 1'b1;
       hold_request_cycle = cycle;
+      if (start_beams_waiting > 0) begin
+        waiting_cycles = start_beams_cycles;
+        fork
+          begin
+            repeat (waiting_cycles) @(negedge clk);
+            beam_limit = limit_after;
+          end
+        join_none
+        start_beams_waiting = 0;
+      end
       stream_idle(40);
     end else if (action == PauseReset) begin
       core_reset(int'(argument[15:0]), int'(argument[23:16]), int'(argument[31:24]));
@@ -1029,6 +1060,7 @@ module bsi_tb;
                        cycle - hold_request_cycle));
       hold_requested = 1'b0;
       hold_watch = 1'b1;
+      hold_beams_counted = 1'b0;
       hold_boundary = cycle;
       hold_first_activity = 64'h7FFF_FFFF_FFFF_FFFF;
       hold_running_until = cycle;
@@ -1099,7 +1131,12 @@ module bsi_tb;
     bist_running_until = 0;
     capture_cycle = 0;
     hold_requested = 1'b0;
+    hold_beams_counted = 1'b0;
+    hold_beams_left = 0;
     hold_request_cycle = 0;
+    start_beams_waiting = 0;
+    start_beams_cycles = 0;
+    start_beams_limit = 0;
     hold_watch = 1'b0;
     hold_boundary = 0;
     hold_first_activity = 0;
@@ -1196,6 +1233,12 @@ module bsi_tb;
           tap_idle();
         end
         OpFigure: figure_on = command[0];
+        OpBistBeamHold: begin
+          start_beams_waiting = int'(command[7:0]);
+          start_beams_cycles = longint'(command[47:16]);
+          start_beams_limit = beam_limit;
+          beam_limit = beam_limit - start_beams_waiting;
+        end
         OpStreamGaps: gap_rate = int'(command[7:0]);
         OpTarget, OpMaxCycles: ;
         OpEnd: begin

@@ -15,6 +15,9 @@ from stimulus import (OP_RESET, PAUSE_BIST, PAUSE_RESET, READY_HIGH, READY_LOW, 
 
 stimulus.GENERATOR = "tb/port_cases.py"
 
+# Bench command: beams held back at the beam port when the next BIST start is written
+OP_BIST_BEAM_HOLD = 0x10
+
 # Ready changes that the bench makes at a core reset
 READY_AT_ASSERT = 1
 READY_AT_RELEASE = 2
@@ -98,8 +101,12 @@ def handshake():
     for number in range(43, 48):
         run.dwell(shift=2)
 
-    # A BIST started mid-dwell while det_ready is held low, so the passes cannot drain yet
+    # A BIST started mid-dwell while det_ready is held low, so the passes cannot drain yet. One
+    # beam is issued and waits at the beam port until well after the output drains, and the BIST
+    # must wait for its transfer. The port's skid register stays empty, so only its output
+    # register tells that a beam is still out.
     run.beam_limit(54)
+    run.commands.append(command(OP_BIST_BEAM_HOLD, 12000 << 16 | 1))
     run.det_ready(READY_HIGH)
     run.dwell()
     run.det_ready(READY_LOW, hold=9000)
