@@ -25,8 +25,10 @@ variables, and ``make own-checks`` runs all five.
      - at least 56%, outline 2:1 within 1%
    * - ``check-clocks``
      - ``scripts/check_clocks.tcl``
-     - tree databases of both levels (``CLOCKS_PARTITION_DATABASE``, ``CLOCKS_TOP_DATABASE``)
-     - partitions and the spine registers at their ports within 25 ps, SS and FF
+     - tree databases of both levels (``CLOCKS_PARTITION_DATABASE``, ``CLOCKS_TOP_DATABASE``) and
+       the partition's timing views (``CLOCKS_PARTITION_VIEW``)
+     - a tree at each level; at the top, partitions and the spine registers at their ports within
+       25 ps, SS and FF
    * - ``check-ir``
      - ``scripts/check_ir.py``
      - sign-off folders (``IR_PARTITION``, ``IR_TOP``)
@@ -34,7 +36,8 @@ variables, and ``make own-checks`` runs all five.
    * - ``flat-timing``
      - ``scripts/flat_timing.tcl``
      - final netlists and SPEF of both levels (``FLAT_*``)
-     - no negative setup or hold slack, SS and FF
+     - no negative setup or hold slack, and no pin inside a partition over its slew or load limit
+       on a net that crosses the partition's boundary, SS and FF
 
 The defaults point at the flow's final databases and at the folders that ``signoff run`` writes
 (``build/signoff/NAME/layout/final.v`` and ``parasitics/CORNER.spef``). The clock and flat timing
@@ -57,16 +60,27 @@ sites and rows, which is why 2:1 is held to within 1%.
 
 A clock sink's latency is taken midway between its early and late arrival of the rising edge, so
 the 5% derates do not widen the spread. Skew in these reports is the largest latency minus the
-smallest at that level. At the top, a partition's mean register arrival is the arrival at its
-``clk`` pin plus the partition's own mean register latency at the same corner, read from the
-partition's run of the same script. The arrival at the pin leaves out the latency inside, and the
-partition's timing view gives only its least and greatest value (``min_clock_tree_path`` and
-``max_clock_tree_path``), not its mean. Both runs must read the same partition database. The
-spine registers at partition ports are the startpoints that feed a partition input and the
-endpoints that a partition output feeds. The timing chapter's 25 ps is the only limit on a tree.
-The partition's own tree has none, so its figures are reported but judged only on whether a tree
-exists (no more than eight loads on the clock port's net). Without a SPEF the script estimates
-wires from placement with the tree stage's M5 clock wire.
+smallest at that level.
+
+A tree is taken as built when every sink (register, bank or partition clock pin) traces back to
+the clock port's net through at least one buffer, inverter or clock gate, and no sink hangs on that
+net itself. The trace walks the database from each sink's net to its driver and on through the
+driver's clock input, so it holds for any arrangement of the tree: the old root net with a buffer
+for each partition, or a buffered trunk from the port to the partition pins. A sink whose trace
+stops at another kind of cell fails the check with that cell's name. The test says only that a
+tree exists, not how good it is.
+
+At the top a partition counts at its ``clk`` pin's arrival plus its mean insertion. The mean
+insertion is the midpoint of ``min_clock_tree_path`` and ``max_clock_tree_path`` in the
+partition's timing view of the same corner, which is what the top's tree aims at. The check judges
+three figures against the timing chapter's 25 ps: the spread of the eight partition pins, the
+worst offset of a spine register from the partition that it faces, and the spread of all
+partitions and spine registers together. The spine registers at partition ports are the
+startpoints that feed a partition input and the endpoints that a partition output feeds. The
+partition's own tree has no such limit, so its figures are reported and only the tree test judges
+it. With a SPEF the script reads sign-off's names and divider, as sign-off's own timing does, and
+fails on a loaded driver without parasitics. Without a SPEF it estimates wires from placement with
+the tree stage's M5 clock wire.
 
 The IR sum adds the worst ``ir_drop_pct`` of the partition's sign-off runs to the top's, after
 checking that both were solved at the same supply. A static drop scales with power, so 2.4% at
@@ -79,7 +93,11 @@ the top's SPEF and each partition's SPEF with ``read_spef -path``, and applies
 derate again, since that comes from the partition's SDC. Every leaf cell must have a Liberty view,
 and every driver with a load must carry parasitics. Besides the overall worst and total negative
 slack it reports the worst paths through the partition pins, split into the spine links and the
-halo links.
+halo links. It also lists every pin inside a partition that is over its Liberty slew or load limit
+on a net that crosses the partition's boundary, and fails on any. Neither level's sign-off judges
+those pins: the top's timing ends at a view pin that carries no slew limit and whose setup and hold
+values do not depend on slew, and the partition's timing ends at its own port budget. The top's
+pins on the same nets are left to the top's sign-off.
 
 Runs so far
 -----------
@@ -181,7 +199,19 @@ How each was seen to fail
      - ``aspect 3.5082``, ``the outline is not 2:1``
    * - ``check_clocks.tcl``
      - the partition's placed database, before the tree
-     - ``the clock port drives 1077 loads, so no tree is built``
+     - ``978 clock sinks hang on the clock port's net, such as reset_q$_DFF_P_/CLK, so no tree is
+       built`` (the old test said ``the clock port drives 1077 loads``)
+   * - ``check_clocks.tcl``
+     - a copy of the top's final database in which ``tests/cases/clock_rewire.tcl`` moved
+       ``u_partition_0/clk`` and the 20 registers of one leaf buffer onto the clock port's net
+     - ``21 clock sinks hang on the clock port's net, such as
+       g_port[0].u_port.in_data[12]$_DFF_P_/CLK, so no tree is built``
+   * - ``check_clocks.tcl``
+     - the top's final database with the bank's Liberty file given as the partition's view
+     - ``no min clock tree path in .../fakeram_256x64.lib``
+   * - ``check_clocks.tcl``
+     - the top's final database with the partition's SPEF
+     - ``24413 loaded drivers have no or partial parasitics, such as beam_ready``
    * - ``check_clocks.tcl``
      - the scratch top with its plain tree
      - ``spread 5632.1 ps (limit 25 ps)`` at SS, 2724.7 ps at FF
@@ -199,6 +229,11 @@ How each was seen to fail
    * - ``flat_timing.tcl``
      - scratch placed netlists with estimated SPEF and propagated clocks, no tree
      - ``setup wns is -58895.2 ps``
+   * - ``flat_timing.tcl``
+     - the final netlists of the partition and of the top's first full sign-off run, with their
+       sign-off SPEF
+     - ``206 partition pins on nets across the boundary are over their slew limit`` at SS, 169 at
+       FF
 
 With the estimated SPEF, all eight ``read_spef -path`` reads annotated every loaded driver. The 116
 drivers left without parasitics all drive nets with no load (unstitched top scan inputs and unused
@@ -207,17 +242,19 @@ merger bits). Sign-off asks parasitics only of loaded nets, and so does the scri
 Not yet run
 -----------
 
-Every check still has to run on the flow's final databases and on real sign-off reports. The top's
-clock check has only been seen failing, on a scratch tree, and not yet passing. Flat timing has
-not run with extracted parasitics or with built trees, so the halo hold margin that the timing
-chapter asks it to show is not measured yet.
+The top's clock check has been seen failing on every top database so far and not yet passing. It
+has not run on a top built with the buffered trunk from the clock port (commit 96856d1), since no
+such database had reached the tree stage when these runs were made. Flat timing has not yet passed at either
+corner, because the only top with a final netlist has the design faults below.
 
 Final databases
 ---------------
 
 Run on the signed-off partition (``runs/partition_signoff.rst``) and on the top of its first full
-sign-off run (``runs/top_signoff.rst``), with the SPEF that those sign-off runs wrote
-(``build/signoff/NAME/parasitics/CORNER.spef``) and their final netlists:
+sign-off run on the build of commit 89fb798 (``runs/top_signoff.rst``), with the SPEF that those
+sign-off runs wrote and their final netlists. The figures below come from the scripts as they now
+stand. The partition's database is its ``6_final.odb`` with ``parasitics/CORNER.spef`` of its
+sign-off run, and the top's is the ``6_final.odb``, netlist and SPEF of that first full run.
 
 .. list-table::
    :header-rows: 1
@@ -236,47 +273,126 @@ sign-off run (``runs/top_signoff.rst``), with the SPEF that those sign-off runs 
      - pass
    * - Clocks, partition, SS
      - partition ``6_final.odb``, sign-off SPEF
-     - registers 257.5 to 333.3 ps (mean 290.8, skew 75.7), banks 281.9 to 321.0 ps
+     - tree of 1,171 nets, sinks 8 to 13 cells from the port; registers 257.5 to 333.3 ps (mean
+       290.8, skew 75.7), banks 281.9 to 321.0 ps
      - pass (no limit inside the partition)
    * - Clocks, partition, FF
      - same
      - registers 148.2 to 196.1 ps (mean 170.4, skew 47.9), banks 157.4 to 181.4 ps
      - pass (no limit inside the partition)
-   * - Clocks, top
-     - top ``6_final.odb``, sign-off SPEF
-     - SS: registers 616.2 to 726.3 ps (skew 110.2), partition pins 413.5 to 460.9 ps; partitions
-       (pin plus 290.8 ps inside) and 1,190 spine port registers spread 135.5 ps. FF: spread 104.7 ps
+   * - Clocks, top, SS
+     - top ``6_final.odb``, sign-off SPEF, partition view
+     - tree of 671 nets, sinks 10 to 25 cells from the port, none on the port's net; partition pins
+       413.5 to 460.9 ps (spread 47.4); mean insertion 271.6 ps; worst spine register
+       ``detection_port_data[211]`` -110.5 ps from ``u_partition_4``; all 1,190 spine registers and
+       the partitions spread 116.3 ps
+     - fail (limit 25 ps)
+   * - Clocks, top, FF
+     - same
+     - partition pins 262.4 to 323.0 ps (spread 60.6); mean insertion 162.5 ps; worst spine
+       register -92.5 ps; spread of all 96.8 ps
      - fail (limit 25 ps)
    * - Flat timing, SS
      - both final netlists, sign-off SPEF of the top and of each partition
      - setup -343.9 ps (TNS -13,259.5 ps, all on spine links), hold +3.4 ps, halo setup +158.4 ps,
-       halo hold +114.6 ps
+       halo hold +114.6 ps; 206 partition pins on boundary nets over the slew limit, worst
+       1,385.1 ps
      - fail
    * - Flat timing, FF
      - same
      - setup +35.5 ps, hold -13.8 ps (inside the scheduler, as in sign-off), spine hold +0.2 ps,
-       halo hold +1.8 ps
+       halo hold +1.8 ps; 169 partition pins on boundary nets over the slew limit, worst
+       1,321.2 ps
      - fail
    * - IR sum
      - both sign-off folders
-     - the top's ir section holds no ``ir_drop_pct``, since sign-off's ir could not run (the workload fails on that final netlist)
+     - the top's ir section holds no ``ir_drop_pct``, since sign-off's ir could not run (the
+       workload fails on that final netlist)
      - fail
 
-The flat setup miss at SS runs from ``g_port[2].u_port.in_data[74]`` into partition 4's input FIFO,
-and most of it is one step: 956 ps from the top's buffer ``place7076`` (86.1 fF on its net, three
-loads) to the output of the partition's input hold cell ``hold4596`` (HB4xp67). The partition's own
-sign-off and the top's sign-off on the partition's views both read this link within its budget, and
-sign-off's worst top setup is -34.5 ps. Why the flat reading of that net is so slow (the SPEF of the
-two levels joined at the partition pin) was not found in this pass, so the flat setup figure at SS
-is not taken as the top's timing; it is listed as a miss of the script. The reading of the SPEF
-warned only of 16 halo nets whose port the partition SPEF did not connect (Warning 1655).
+The clock check ran on the same databases before and after the change to its tree test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, SS
+     - Before
+     - After
+   * - Tree test
+     - ``the clock port drives 9 loads, so no tree is built``
+     - every sink reached through 10 to 25 cells, none on the port's net
+   * - Partition insertion
+     - 290.8 ps, the partition run's mean register latency
+     - 271.6 ps, the midpoint of the view's clock tree paths
+   * - Spread of partitions and spine registers
+     - 135.5 ps
+     - 116.3 ps, with partition pins 47.4 ps apart and the worst spine register 110.5 ps from
+       its partition
+
+The top's ``5_cts.odb`` of the rebuild that was under way during these runs, which still hangs
+the partitions on the root net, was copied at its tree stage and checked at SS with estimated
+wires. Its partition pins lie within 16.5 ps of each other (440.2 to 456.7 ps), but the worst
+spine register is +80.2 ps from the partition that it faces (``g_port[2].u_port.in_data[103]``
+against ``u_partition_5``), and all of them spread 122.6 ps, so it fails as well.
+
+Flat timing at SS
+~~~~~~~~~~~~~~~~~
+
+The setup miss at SS is the design's, not the script's. It runs from ``g_port[2].u_port.in_data[74]``
+into partition 4's input FIFO, and the 956 ps step in it is 452.6 ps of wire from the top's buffer
+``place7076`` (BUFx6f) to ``u_partition_4/hold4596/A``, and then 503.7 ps through that HB4xp67,
+whose input slew is 1,354.7 ps::
+
+     3   86.1   32.9   39.2  906.5 v place7076/Y (BUFx6f_ASAP7_75t_R)
+              1354.7  452.6 1359.1 v u_partition_4/hold4596/A (HB4xp67_ASAP7_75t_R)
+     1    0.5   94.7  503.7 1862.8 v u_partition_4/hold4596/Y (HB4xp67_ASAP7_75t_R)
+
+The net ``net7075`` drives ``in_data[74]`` of partitions 3, 4 and 5 from (458, 109) um. Its route
+runs 145 um east on M4 and then 221 um on M2 along the spine's north edge, about 440 um in all
+with no repeater, and its SPEF holds 83.6 fF and three resistors of 2.6, 4.0 and 2.6 kOhm. The top
+read alone from the same database and SPEF with the partition's view, as sign-off reads it, gives
+the same wire: 452.8 ps and 1,355.2 ps of slew at ``u_partition_4/in_data[74]``, with slack +93.7
+ps. The difference lies in the view. Its setup at ``in_data[74]`` is one number (-112.9 ps falling)
+that takes no account of slew, and its pins carry no slew limit, so neither sign-off's slack nor
+its slew check, nor the flow's repair, sees a 1.35 ns edge at a partition pin. That top reading
+finds 282 partition input pins over 320 ps, while sign-off's own slew check at SS lists 19 pins,
+all inside the top. Nearly all of the 282 are stream pins (``in_data``, ``in_valid`` and
+``in_ctrl``) of partitions 2 to 5, and the rest are ``rst_n``, ``test_mode`` and partition 7's
+``det_credit``.
+
+Flat timing finds 206 such pins at SS inside the partitions. Of these, 204 are the inputs of the
+hold cells behind the ports (197 on the stream pins of partitions 2 to 5, six on ``rst_n`` and one
+on partition 7's ``det_credit``), and two are partition 4's output buffers ``output3818`` and
+``output3822`` on ``bist_fail``, whose top nets load them with more than the 10 fF that the
+partition's constraints assume.
+
+The script itself reads the hierarchy correctly. The flat net joins both SPEF files: its wire load
+is 84.1 fF, the top's 83.6 fF plus 0.17 fF inside each of the three partitions, and the driver's pi
+model sees all of it. The 128 drivers left without parasitics drive no load. The eight Warning 1655
+lines name the halo ports of partitions 0 and 7 that the top leaves open. The SPEF files of each
+level are the same for every corner, since sign-off extracts once. Both corners fail on the same
+nets. The fix lies in the top's flow (repeaters on the stream nets, and a slew limit at the
+partition pins that repair can see), not in the script, which now reports these pins by name and
+fails on them.
+
+Flat hold at FF (-13.8 ps) is the scheduler path that sign-off also fails
+(``u_scheduler/beam_valid`` to ``beam_id[2]``), and the spine and halo links hold by +0.2 and
++1.8 ps.
+
+Weaknesses
+~~~~~~~~~~
+
+- The top's mean insertion is the midpoint of the view's clock tree paths, as the flow aims the
+  top's tree. It is 19.2 ps under the partition's mean register latency at SS (271.6 against
+  290.8 ps) and 7.9 ps under at FF (162.5 against 170.4 ps), so the check places every partition
+  that much earlier than its registers are.
+- The tree test says only that a tree exists. A single buffer that drives every sink passes it.
+- Flat timing picks a pin's side of the boundary by its name (``u_partition_N/``), and reads the
+  slew and load limits from the text of ``report_check_types``. A line that it cannot read fails
+  the check.
+- The halo ports that the top leaves open on partitions 0 and 7 keep their partition parasitics
+  without the port node (Warning 1655). They have no load outside, so no path is affected.
 
 ``flat_timing.tcl`` picked the partitions by instance name (``u_partition_*``), which now also
 names the top's clock buffers for them (``clkbuf_block_u_partition_0``), and it stopped with ``188
 partition instances in the top, expected 8``. It now picks them by their cell.
-
-The top's clock check also stopped with ``the clock port drives 9 loads, so no tree is built``. The
-top does have a tree: the partitions' eight buffers now hang on the root net beside the register
-tree's delay chain, so that test, written for the partition's tree, is wrong for the top. It is a
-listed weakness of the script, not yet fixed. The flow balanced the partitions' clock pins to
-within 10 ps on its placement estimates, and the extracted top reads 47.4 ps among them at SS.

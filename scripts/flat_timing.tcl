@@ -146,10 +146,11 @@ foreach side {max min} check {setup hold} {
   dict set figures "$check halo" [worst $side $halo_pins]
 }
 
-# Slew and load on nets that cross a partition's boundary
-# Neither level's sign-off judges these: the top's reading ends at a view
-# pin that has no limit and whose checks take no slew, and the partition's
-# reading ends at its own budget.
+# Slew and load inside a partition on nets that cross its boundary
+# Neither level's sign-off judges these pins: the top's reading ends at a
+# view pin that has no limit and whose checks take no slew, and the
+# partition's reading ends at its own port budget. Pins in the top on such
+# nets are the top's sign-off's to judge.
 proc owner {pin} {
   global partition_names
   set name [get_full_name $pin]
@@ -163,6 +164,9 @@ proc owner {pin} {
 
 proc crosses_boundary {pin} {
   set own [owner $pin]
+  if {$own eq "top"} {
+    return 0
+  }
   foreach other [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]] {
     if {[owner $other] ne $own} {
       return 1
@@ -252,7 +256,7 @@ foreach name {"setup wns" "hold wns"} {
 }
 foreach kind {slew capacitance} {
   if {[llength [dict get $boundary $kind]]} {
-    lappend failures "[llength [dict get $boundary $kind]] pins on nets across a partition boundary are over their $kind limit"
+    lappend failures "[llength [dict get $boundary $kind]] partition pins on nets across the boundary are over their $kind limit"
   }
 }
 foreach message $failures {
