@@ -56,7 +56,10 @@ set signal_layers {M1 M7}
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
-set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 2.0}
+# The offset puts two straps of each net wholly inside every bump's 20 um
+# footprint (at 2.0, a VSS bump's lower strap began 0.5 um below it and the
+# bump landed on one strap only)
+set m8_strap {width 2.0 spacing 3.0 pitch 10.0 offset 2.5}
 set m9_strap {width 2.0 spacing 3.0 pitch 50.0}
 set bump_pitch 50.0
 set bump_size 20.0
