@@ -34,6 +34,14 @@ set before [net_pins]
 
 # Repair with a margin for the sign-off's own extraction
 global_route -start_incremental
+
+# Slew on routed wires
+# At the top, partition outputs that cross 170 um of spine to the BIST
+# control came out at 340 to 450 ps of slew at SS once routed, over the
+# 320 ps limit that placement estimates had met.
+if {[info exists eco_slew_margin]} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+}
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
