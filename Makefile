@@ -8,6 +8,7 @@ include flow/flow.mk
 include tb/latency.mk
 include scripts/four_state/four_state.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 .PHONY: ci model-test function early floorplan-check signoff-partition signoff-top signoff clean
 

@@ -1,0 +1,262 @@
+# Hand-off views of the final top: abstract, netlists and a Liberty model per corner
+source [file join [file dirname [info script]] config.tcl]
+
+suppress_message STA 1212
+set top_dir [file normalize $::env(HANDOFF_TOP)]
+set partition_dir [file normalize $::env(HANDOFF_PARTITION)]
+set out_dir [file normalize $::env(HANDOFF_OUT)]
+set step $::env(HANDOFF_STEP)
+file mkdir $out_dir
+
+proc write_text {path text} {
+  set handle [open $path w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
+proc read_text {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+proc physical_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}
+
+proc microns {dbu} {
+  return [format %.3f [ord::dbu_to_microns $dbu]]
+}
+
+# Netlists of either level
+if {$step eq "netlists"} {
+  set design $::env(HANDOFF_DESIGN)
+  read_db [file join [dict get [list bsi_top $top_dir bsi_partition $partition_dir] $design] 6_final.odb]
+  write_verilog -include_pwr_gnd $out_dir/${design}_physical.v
+  write_verilog -remove_cells [physical_masters] $out_dir/$design.v
+  exit
+}
+
+# Abstract
+# The tool's abstract keeps the signal pins. Its supply pins also take the
+# grid's edge shapes on M1, M2 and M8, where nothing outside may connect, so
+# they are written again from the bump fingers alone. Its obstructions stop
+# short of the die's top edge, so the metal ones are drawn over the whole die.
+if {$step eq "abstract"} {
+  read_db $top_dir/6_final.odb
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech [ord::get_db_tech]
+  set finger_layer M9
+  write_abstract_lef -bloat_occupied_layers $out_dir/abstract.lef
+
+  # Bump fingers
+  set supply_pins {}
+  set finger_boxes {}
+  foreach name {VDD VSS} use {POWER GROUND} {
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "the top has no $name pin"
+    }
+    set text "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n"
+    set fingers 0
+    foreach pin [$term getBPins] {
+      set rects {}
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $finger_layer} continue
+        lappend rects "        RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;\n"
+        dict set finger_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+        incr fingers
+      }
+      if {[llength $rects]} {
+        append text "    PORT\n      LAYER $finger_layer ;\n[join $rects {}]    END\n"
+      }
+    }
+    if {$fingers == 0} {
+      error "$name has no pin on $finger_layer"
+    }
+    append text "  END $name\n"
+    dict set supply_pins $name $text
+    puts "$name: $fingers fingers on $finger_layer"
+  }
+
+  # Obstructions
+  # Every routing layer under the fingers is blocked over the whole die. On
+  # the finger layer only the straps between the bumps are.
+  set die_rect "     RECT  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] ;\n"
+  set metal_obstructions ""
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq $finger_layer} break
+    append metal_obstructions "    LAYER [$layer getName] ;\n$die_rect"
+  }
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $finger_layer} continue
+        set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $finger_boxes $key]} continue
+        lappend straps "     RECT  [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] ;\n"
+      }
+    }
+  }
+  append metal_obstructions "    LAYER $finger_layer ;\n[join [lsort -unique $straps] {}]"
+
+  # Splice
+  set text ""
+  set skipping 0
+  set in_obstruction 0
+  set dropped 0
+  foreach line [split [read_text $out_dir/abstract.lef] "\n"] {
+    if {[regexp {^  PIN (VDD|VSS)$} $line -> name]} {
+      append text [dict get $supply_pins $name]
+      set skipping 1
+      continue
+    }
+    if {$skipping} {
+      set skipping [expr {![regexp {^  END (VDD|VSS)$} $line]}]
+      continue
+    }
+    if {[regexp {^  OBS} $line]} {
+      set in_obstruction 1
+      append text "$line\n"
+      continue
+    }
+    if {$in_obstruction && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+      set layer_object [$tech findLayer $layer]
+      set dropped [expr {[$layer_object getType] eq "ROUTING"}]
+    }
+    if {$in_obstruction && [regexp {^  END$} $line]} {
+      append text $metal_obstructions
+      set in_obstruction 0
+      set dropped 0
+    }
+    if {$in_obstruction && $dropped} continue
+    append text "$line\n"
+  }
+  set header "# Generated by flow/handoff.tcl (make handoff) from the final bsi_top database\n"
+  write_text $out_dir/bsi_top.lef "$header[string trimright $text "\n"]\n"
+  file delete $out_dir/abstract.lef
+
+  # Signal pins by edge and layer
+  set counts {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set edge inside
+        if {[$box xMin] == [$die xMin]} {
+          set edge west
+        } elseif {[$box xMax] == [$die xMax]} {
+          set edge east
+        } elseif {[$box yMin] == [$die yMin]} {
+          set edge south
+        } elseif {[$box yMax] == [$die yMax]} {
+          set edge north
+        }
+        dict incr counts "$edge [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  set text ""
+  foreach key [lsort [dict keys $counts]] {
+    append text "$key [dict get $counts $key]\n"
+  }
+  write_text $out_dir/pins.txt $text
+  puts -nonewline $text
+  exit
+}
+
+# Liberty model
+# One corner a session, because with several loaded every view gets the slow
+# corner's clock-to-output. The model is written in the flow mode, so the
+# scan ports keep their arcs.
+if {$step eq "liberty"} {
+  set corner $::env(CORNER)
+  set name [string tolower $corner]
+  read_db $top_dir/6_final.odb
+  read_corner_libs $corner [dict create $corner $partition_dir/views/bsi_partition_$name.lib]
+
+  # write_timing_model counts an input's driving cell into every arc of the
+  # model, the clock port's too, and the top's SDC always sets one. The
+  # command is stubbed for this read.
+  rename set_driving_cell set_driving_cell_kept
+  proc set_driving_cell {args} {
+    incr ::dropped_drivers
+  }
+  set ::env(SDC_MODE) flow
+  read_level_sdc 1
+  rename set_driving_cell {}
+  rename set_driving_cell_kept set_driving_cell
+  puts "dropped [expr {[info exists ::dropped_drivers] ? $::dropped_drivers : 0}] set_driving_cell"
+  read_spef $top_dir/6_final.spef
+
+  write_timing_model -library_name bsi_top_$name -scene $name $out_dir/model_$name.lib
+  set model [read_text $out_dir/model_$name.lib]
+
+  # Clock insertion
+  # The model's max_clock_tree_path is the latency to the latest partition
+  # clock pin and leaves out the partition's own insertion (about 320 ps at
+  # SS), so the clock pin's figures are taken from the latency report with
+  # that insertion included, underated as the partition's view gives them.
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  utl::teeStringBegin
+  report_clock_latency -clock clk -include_internal_latency -digits 5
+  set report [utl::teeStringEnd]
+  set insertion {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+      lappend insertion $early $late
+    }
+  }
+  if {[llength $insertion] != 4} {
+    error "clock latency report not understood:\n$report"
+  }
+  lassign $insertion rise_min rise_max fall_min fall_max
+  set start [string first {pin("clk") } $model]
+  set end [string first {pin(} $model [expr {$start + 1}]]
+  if {$start < 0 || $end < 0} {
+    error "the model has no clk pin"
+  }
+  set clock_pin [string range $model $start [expr {$end - 1}]]
+  foreach type {min max} rise [list $rise_min $rise_max] fall [list $fall_min $fall_max] {
+    set pattern [string map [list TYPE $type] {(timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*(")}]
+    if {![regsub $pattern $clock_pin "\\1[format %.5f $rise]\\2[format %.5f $fall]\\3" clock_pin]} {
+      error "the model's clk pin has no ${type}_clock_tree_path"
+    }
+  }
+  set model [string replace $model $start [expr {$end - 1}] $clock_pin]
+  puts [format "clk insertion at %s: rise %.1f to %.1f ps, fall %.1f to %.1f ps" $corner $rise_min $rise_max $fall_min $fall_max]
+
+  # Supply pins
+  # The model writes VDD and VSS as plain inputs, which a chip's timer would
+  # take for unconstrained signals, so they become supply pins
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $model -> volts]} {
+    error "the model gives no nom_voltage"
+  }
+  set model [regsub {(nom_voltage\s*:\s*[0-9.]+;\n)} $model "\\1  voltage_map (VDD, $volts);\n  voltage_map (VSS, 0.0);\n"]
+  foreach supply {VDD VSS} type {primary_power primary_ground} {
+    set pattern [string map [list NAME $supply] {pin\("NAME"\) \{\s*direction : input;\s*capacitance : [0-9.]+;\s*\}}]
+    if {![regsub $pattern $model "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}" model]} {
+      error "the model has no plain $supply pin"
+    }
+  }
+
+  set header "/* Generated by flow/handoff.tcl (make handoff) from the final bsi_top database at $corner */\n"
+  write_text $out_dir/bsi_top_$name.lib "$header$model"
+  file delete $out_dir/model_$name.lib
+  exit
+}
+
+error "HANDOFF_STEP is '$step', expected netlists, abstract or liberty"
