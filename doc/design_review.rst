@@ -145,3 +145,71 @@ Second review
        included, and the fields are laid out around them.
      - bench ``reset`` (``rst_n`` after a configuration header, a large scale first afterwards) and
        ``headers`` (a body beat with a reserved bit set)
+
+Review of the clock trunk and the edge ports
+--------------------------------------------
+
+The top's clock trunk and the registered east ports changed the architecture after the RTL freeze,
+so the plan's new sections went to one more reviewer with only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Taking the port budgets from the ideal edge at the ``clk`` port, an output register clocked at
+       about 620 ps at SS leaves 441 ps (det) and 396 ps (beam) minus 652 ps of derated insertion,
+       so the east ports miss by 210 to 305 ps.
+     - high as reported
+     - None needed in the design. The timing chapter takes every port budget from the mean clock
+       arrival at the registers (``at_mean_arrival``), so the insertion that the port registers
+       share with that reference is not charged to the port. What remains is their spread, which
+       sign-off bounds as the skew at port registers. The plan now says where the budgets count
+       from.
+     - sign-off ``slack`` and ``clocks`` (port skew) on the top
+   * - T2
+     - The same reading gives input hold at the port registers 126 to 216 ps short at SS.
+     - medium as reported
+     - None needed, for the reason under T1: the minimum input delay of 0 counts from the mean
+       register arrival.
+     - sign-off ``slack`` (hold at SS and FF)
+   * - T3
+     - The plan's "a few ps" between partitions leaves out OCV on the unshared clock path. Pairs
+       across the root (1 and 2, 6 and 5) share only the root buffer, so about 500 ps a side is
+       unshared and 5% OCV costs them about 50 ps of hold at SS.
+     - medium
+     - The plan now counts the unshared path. The halo links are register to register inside the
+       partitions, so their hold margin must come from the partition's halo budgets, and flat
+       timing at FF checks it on the final netlists.
+     - flat timing at SS and FF (``make flat-timing``), sign-off ``slack``
+   * - T4
+     - The column delay target is set at SS only. If the partition's tree and the spine's delay
+       cells scale differently to FF, the spine can come 13 ps early at FF on every spine link.
+     - medium
+     - Open in the tree stage, which balances at SS. Hold at FF is checked by sign-off and by flat
+       timing, and the own clock check reads both corners.
+     - sign-off ``slack`` (hold at FF), ``make check-clocks``
+   * - T5
+     - A BIST waits for the beam buffer to empty. With ``beam_ready`` held low after a reset, two
+       beams sit in the east skid and the BIST never starts.
+     - medium
+     - Kept as specified: a BIST starts only once the beams offered have been taken, so no beam is
+       lost to it. The tester sequence holds ``beam_ready`` high (test register description), and
+       the interface states the wait.
+     - bench ``bist``; the tester sequence in the test register description
+   * - T6
+     - ``stream_valid`` still reaches the intake buffer's 256 write enables (14 ps short at SS in
+       the first full run), and only the 271.6 ps of spine delay hides it now.
+     - medium
+     - Checked on the rebuilt top before any RTL change. A fix that costs no cycle would write the
+       buffer whenever ``stream_ready`` is high and let ``stream_valid`` move only the pointers.
+     - sign-off ``slack`` on the top
+
+The reviewer found no fault in the skid buffers under back-pressure (ready low for many cycles,
+ready toggling, valid toggling), in a reset with beats held in the skid, in the cycle budgets (stream
+6, halo 4, 516 cycles a dwell) or in the trunk's geometry against the floorplan.

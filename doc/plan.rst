@@ -663,9 +663,14 @@ longer ones add wire delay, so we found no split below about 330 ps. The total i
 register sees, about 610 ps at SS, is set by this trunk plus the partition's own tree. The measured
 figures of each build are in the clock tree stage's log and in ``runs/``.
 
+Port budgets count from the mean clock arrival at the registers, as the timing chapter sets them, so
+the east and west port registers pay only for their spread about that mean, not for the insertion.
+
 The halo links between partitions are register to register with no top cell in between, so their
-hold margin depends on the arrival difference between two partitions, which the trunk holds to a few
-ps. The partition's halo budgets carry a hold margin for this, and the top's flat timing checks it.
+hold margin depends on the arrival difference between two partitions. The trunk matches the pins to
+a few ps, but two partitions on opposite sides of the root share only the root buffer, and about 500
+ps of each side's clock path (trunk and partition tree) is unshared. With 5% OCV that costs about 50
+ps of hold at SS and half that at FF. The partition's halo budgets carry a hold margin for this, and the top's flat timing checks it.
 
 The only crossings are between ``tck`` and ``clk``, in the TAP and BIST control at the top.
 
