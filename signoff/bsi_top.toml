@@ -33,3 +33,16 @@ reason = "Chains 0 to 63 run through the partitions, whose chains are stitched i
 what = "constant_output"
 names = ["det_data[62]", "det_data[63]"]
 reason = "bits [63:60] of an output record give its kind, and the three kinds (0x1 detection, 0x2 end of beam, 0x3 status) keep bits 63 and 62 at zero (doc/interface.rst, records)"
+
+# Hand-off views, written by make handoff and copied to views/ by make handoff-views
+[[rebuilt]]
+committed = "views/bsi_top.lef"
+built = "build/handoff/bsi_top.lef"
+
+[[rebuilt]]
+committed = "views/bsi_top_*.lib"
+built = "build/handoff/bsi_top_*.lib"
+
+[[rebuilt]]
+committed = "views/bsi_top_*.sdc"
+built = "build/handoff/bsi_top_*.sdc"
