@@ -93,7 +93,8 @@ the top's SPEF and each partition's SPEF with ``read_spef -path``, and applies
 derate again, since that comes from the partition's SDC. Every leaf cell must have a Liberty view,
 and every driver with a load must carry parasitics. Besides the overall worst and total negative
 slack it reports the worst paths through the partition pins, split into the spine links and the
-halo links. It also lists every pin inside a partition that is over its Liberty slew or load limit
+halo links, and the worst hold on paths that start and end in one partition. It also lists every
+pin inside a partition that is over its Liberty slew or load limit
 on a net that crosses the partition's boundary, and fails on any. Neither level's sign-off judges
 those pins: the top's timing ends at a view pin that carries no slew limit and whose setup and hold
 values do not depend on slew, and the partition's timing ends at its own port budget. The top's
@@ -295,14 +296,14 @@ sign-off run, and the top's is the ``6_final.odb``, netlist and SPEF of that fir
    * - Flat timing, SS
      - both final netlists, sign-off SPEF of the top and of each partition
      - setup -343.9 ps (TNS -13,259.5 ps, all on spine links), hold +3.4 ps, halo setup +158.4 ps,
-       halo hold +114.6 ps; 206 partition pins on boundary nets over the slew limit, worst
-       1,385.1 ps
+       halo hold +114.6 ps, hold inside a partition +14.2 ps; 206 partition pins on boundary nets
+       over the slew limit, worst 1,385.1 ps
      - fail
    * - Flat timing, FF
      - same
      - setup +35.5 ps, hold -13.8 ps (inside the scheduler, as in sign-off), spine hold +0.2 ps,
-       halo hold +1.8 ps; 169 partition pins on boundary nets over the slew limit, worst
-       1,321.2 ps
+       halo hold +1.8 ps, hold inside a partition +4.6 ps; 169 partition pins on boundary nets over
+       the slew limit, worst 1,321.2 ps
      - fail
    * - IR sum
      - both sign-off folders
@@ -377,7 +378,9 @@ fails on them.
 
 Flat hold at FF (-13.8 ps) is the scheduler path that sign-off also fails
 (``u_scheduler/beam_valid`` to ``beam_id[2]``), and the spine and halo links hold by +0.2 and
-+1.8 ps.
++1.8 ps. On paths that start and end in one partition, flat hold is +4.6 ps at FF and +14.2 ps at
+SS, against +4.6 and +11.5 ps between registers in the partition's own sign-off run, so the flat
+reading did not cost this build the few ps of hold that the timing chapter allows for.
 
 Weaknesses
 ~~~~~~~~~~

@@ -176,6 +176,22 @@ proc crosses_boundary {pin} {
 }
 
 set partition_names [lmap instance $partitions {get_full_name $instance}]
+
+# Hold on paths that start and end in one partition, to set beside the
+# partition's own run
+set inside_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[owner $pin] ne "top"} {
+    lappend inside_pins $pin
+  }
+}
+dict set figures "hold inside" ""
+foreach path [find_timing_paths -path_delay min -to $inside_pins -group_path_count 1000 -endpoint_path_count 1] {
+  if {[owner [get_property $path startpoint]] eq [owner [get_property $path endpoint]]} {
+    dict set figures "hold inside" [sta::time_sta_ui [$path slack]]
+    break
+  }
+}
 with_output_to_variable electrical {
   report_check_types -max_slew -max_capacitance -violators
 }
