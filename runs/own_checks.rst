@@ -94,11 +94,11 @@ derate again, since that comes from the partition's SDC. Every leaf cell must ha
 and every driver with a load must carry parasitics. Besides the overall worst and total negative
 slack it reports the worst paths through the partition pins, split into the spine links and the
 halo links, and the worst hold on paths that start and end in one partition. It also lists every
-pin inside a partition that is over its Liberty slew or load limit
-on a net that crosses the partition's boundary, and fails on any. Neither level's sign-off judges
-those pins: the top's timing ends at a view pin that carries no slew limit and whose setup and hold
-values do not depend on slew, and the partition's timing ends at its own port budget. The top's
-pins on the same nets are left to the top's sign-off.
+pin inside a partition that is over its Liberty slew or load limit on a net that crosses the
+partition's boundary, and fails on any. Neither level's sign-off judges those pins: the top's
+timing ends at a view pin that carries no slew limit and whose setup and hold values do not depend
+on slew, and the partition's timing ends at its own port budget. The top's pins on the same nets
+are left to the top's sign-off.
 
 Runs so far
 -----------
