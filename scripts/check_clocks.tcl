@@ -199,8 +199,7 @@ foreach pin $sink_pins {
     lappend depths $depth
   }
 }
-set tree_cells [expr {[llength [lsearch -all -regexp [dict values $net_depth] {^[1-9]}]]}]
-set tree_built [expr {![llength $on_port] && ![llength $untraced]}]
+set tree_nets [llength [lsearch -all -regexp [dict values $net_depth] {^[1-9]}]]
 
 proc stats {values} {
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -209,7 +208,7 @@ proc stats {values} {
 
 set lines [list "$level $corner [expr {$spef eq {} ? {estimated} : $spef}] $database"]
 lappend lines [format "tree       %d nets below the port, %d port loads, sinks %d to %d cells from the port, %d on the port's net, %d not traced" \
-  $tree_cells [llength [$port_net getITerms]] [expr {[llength $depths] ? [tcl::mathfunc::min {*}$depths] : 0}] \
+  $tree_nets [llength [$port_net getITerms]] [expr {[llength $depths] ? [tcl::mathfunc::min {*}$depths] : 0}] \
   [expr {[llength $depths] ? [tcl::mathfunc::max {*}$depths] : 0}] [llength $on_port] [llength $untraced]]
 dict for {group entries} $sinks {
   if {![llength $entries]} continue
