@@ -243,9 +243,9 @@ merger bits). Sign-off asks parasitics only of loaded nets, and so does the scri
 Not yet run
 -----------
 
-The top's clock check has been seen failing on every top database so far and not yet passing. It
-has not run on a top built with the buffered trunk from the clock port (commit 96856d1), since no
-such database had reached the tree stage when these runs were made. Flat timing has not yet passed at either
+The top's clock check has been seen failing on every top database so far and not yet passing. On
+a top with the buffered trunk from the clock port (commit 96856d1) it has run only at the tree
+stage, with wires estimated from placement, and not yet with extracted parasitics. Flat timing has not yet passed at either
 corner, because the only top with a final netlist has the design faults below.
 
 Final databases
@@ -335,6 +335,27 @@ the partitions on the root net, was copied at its tree stage and checked at SS w
 wires. Its partition pins lie within 16.5 ps of each other (440.2 to 456.7 ps), but the worst
 spine register is +80.2 ps from the partition that it faces (``g_port[2].u_port.in_data[103]``
 against ``u_partition_5``), and all of them spread 122.6 ps, so it fails as well.
+
+A tree-stage database built with the trunk of commit 96856d1 (``5_cts.odb``, copied when its
+global routing began) was checked the same way. The port's net has one load, the trunk's root,
+and every sink is 4 to 14 cells from the port. The partition pins lie within 1.5 ps of each other
+at both corners, and the check fails only on the spine registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trunk top, estimated wires
+     - SS
+     - FF
+   * - Partition pins
+     - 316.4 to 317.9 ps (spread 1.5)
+     - 217.2 to 218.7 ps (spread 1.5)
+   * - Worst spine register against its partition (pin plus mean insertion)
+     - +47.2 ps (``detection_port_data[494]`` against ``u_partition_0``)
+     - +43.1 ps (same register)
+   * - Spread of partitions and spine registers
+     - 87.5 ps
+     - 78.2 ps
 
 Flat timing at SS
 ~~~~~~~~~~~~~~~~~
