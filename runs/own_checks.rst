@@ -245,8 +245,9 @@ Not yet run
 
 The top's clock check has been seen failing on every top database so far and not yet passing. On
 a top with the buffered trunk from the clock port (commit 96856d1) it has run only at the tree
-stage, with wires estimated from placement, and not yet with extracted parasitics. Flat timing has not yet passed at either
-corner, because the only top with a final netlist has the design faults below.
+stage, with wires estimated from placement, and not yet with extracted parasitics. Flat timing
+has not yet passed at either corner, because the only top with a final netlist has the design
+faults below.
 
 Final databases
 ---------------
@@ -357,8 +358,8 @@ at both corners, and the check fails only on the spine registers:
      - 87.5 ps
      - 78.2 ps
 
-Flat timing at SS
-~~~~~~~~~~~~~~~~~
+Flat timing of the first full run's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The setup miss at SS is the design's, not the script's. It runs from ``g_port[2].u_port.in_data[74]``
 into partition 4's input FIFO, and the 956 ps step in it is 452.6 ps of wire from the top's buffer
@@ -376,7 +377,8 @@ read alone from the same database and SPEF with the partition's view, as sign-of
 the same wire: 452.8 ps and 1,355.2 ps of slew at ``u_partition_4/in_data[74]``, with slack +93.7
 ps. The difference lies in the view. Its setup at ``in_data[74]`` is one number (-112.9 ps falling)
 that takes no account of slew, and its pins carry no slew limit, so neither sign-off's slack nor
-its slew check, nor the flow's repair, sees a 1.35 ns edge at a partition pin. That top reading
+its slew check sees a 1.35 ns edge at a partition pin. The flow's repair reads the same view, and
+it left the net without a repeater. That top reading
 finds 282 partition input pins over 320 ps, while sign-off's own slew check at SS lists 19 pins,
 all inside the top. Nearly all of the 282 are stream pins (``in_data``, ``in_valid`` and
 ``in_ctrl``) of partitions 2 to 5, and the rest are ``rst_n``, ``test_mode`` and partition 7's
