@@ -34,7 +34,7 @@ floorplan-check: check-floorplan
 signoff-partition: bsi_partition-gds bsi_partition-views
 	$(SIGNOFF) run signoff/bsi_partition.toml -j $(THREADS) --out build/signoff/bsi_partition
 
-signoff-top: bsi_top-gds signoff-partition
+signoff-top: bsi_top-gds signoff-partition handoff
 	$(SIGNOFF) run signoff/bsi_top.toml -j $(THREADS) --out build/signoff/bsi_top
 
 signoff: signoff-partition signoff-top
