@@ -146,11 +146,7 @@ foreach side {max min} check {setup hold} {
   dict set figures "$check halo" [worst $side $halo_pins]
 }
 
-# Slew and load inside a partition on nets that cross its boundary
-# Neither level's sign-off judges these pins: the top's reading ends at a
-# view pin that has no limit and whose checks take no slew, and the
-# partition's reading ends at its own port budget. Pins in the top on such
-# nets are the top's sign-off's to judge.
+# Side of the boundary that a pin is on
 proc owner {pin} {
   global partition_names
   set name [get_full_name $pin]
@@ -161,20 +157,6 @@ proc owner {pin} {
   }
   return top
 }
-
-proc crosses_boundary {pin} {
-  set own [owner $pin]
-  if {$own eq "top"} {
-    return 0
-  }
-  foreach other [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]] {
-    if {[owner $other] ne $own} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set partition_names [lmap instance $partitions {get_full_name $instance}]
 
 # Hold on paths that start and end in one partition, to set beside the
@@ -192,6 +174,25 @@ foreach path [find_timing_paths -path_delay min -to $inside_pins -group_path_cou
     break
   }
 }
+
+# Slew and load inside a partition on nets that cross its boundary
+# Neither level's sign-off judges these pins: the top's reading ends at a
+# view pin that has no limit and whose checks take no slew, and the
+# partition's reading ends at its own port budget. Pins in the top on such
+# nets are the top's sign-off's to judge.
+proc crosses_boundary {pin} {
+  set own [owner $pin]
+  if {$own eq "top"} {
+    return 0
+  }
+  foreach other [concat [get_fanin -to $pin -flat -pin_levels 1] [get_fanout -from $pin -flat -pin_levels 1]] {
+    if {[owner $other] ne $own} {
+      return 1
+    }
+  }
+  return 0
+}
+
 with_output_to_variable electrical {
   report_check_types -max_slew -max_capacitance -violators
 }
