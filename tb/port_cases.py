@@ -145,7 +145,7 @@ def portreset():
 
     # Held again, then ready rises with rst_n, so a record or a beam may go in the two cycles before
     # the logic resets. A stale dwell header waits from the second cycle after reset.
-    for number in range(4):
+    for _ in range(4):
         run.dwell(shift=1)
     run.det_ready(READY_LOW)
     run.beam_ready(READY_LOW)
@@ -155,7 +155,7 @@ def portreset():
     run.extra_dwell(beam=9, sequence_delta=100, require_pending=False)
 
     # trst_n while both outputs are held
-    for number in range(4):
+    for _ in range(4):
         run.dwell(shift=2)
     run.det_ready(READY_LOW, hold=1200)
     run.beam_ready(READY_LOW, hold=1500)
