@@ -210,6 +210,30 @@ so the plan's new sections went to one more reviewer with only the requirements 
        buffer whenever ``stream_ready`` is high and let ``stream_valid`` move only the pointers.
      - sign-off ``slack`` on the top
 
+The skid buffers also changed when a beam is issued, which the plan's review did not cover because
+the rule lives in the interface. The testbench found it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T7
+     - A frame's last beam waits at ``beam_ready`` while a configuration packet arrives. The
+       scheduler has already issued the next frame's first beam into the skid with the old beam
+       set, where the interface then said the new set applies.
+     - medium
+     - The interface now lets the scheduler issue up to three beams ahead of the port's
+       transfers, and a configuration applies to beams issued after it. Whether a packet that
+       arrives while a beam waits reaches the next frame depends on timing, which integrators must
+       allow for.
+     - bench ``handshake`` (a frame's last beam held across a configuration packet, with four
+       beams issued and unretired)
+
 The reviewer found no fault in the skid buffers under back-pressure (ready low for many cycles,
 ready toggling, valid toggling), in a reset with beats held in the skid, in the cycle budgets (stream
 6, halo 4, 516 cycles a dwell) or in the trunk's geometry against the floorplan.
