@@ -358,6 +358,53 @@ at both corners, and the check fails only on the spine registers:
      - 87.5 ps
      - 78.2 ps
 
+The miss lies in the spread of the spine registers about their partition, not in their mean. At SS
+the registers that face each partition lie between about -39 and +47 ps of it, while their mean
+stays within 19 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition (SS, trunk)
+     - Spine registers
+     - Offset from pin plus insertion
+     - Mean
+   * - ``u_partition_0``
+     - 204
+     - -35.9 to +47.2 ps
+     - -10.4 ps
+   * - ``u_partition_1``
+     - 204
+     - -24.0 to +44.2 ps
+     - +5.2 ps
+   * - ``u_partition_2``
+     - 204
+     - -39.0 to +6.8 ps
+     - -16.6 ps
+   * - ``u_partition_3``
+     - 312
+     - -38.2 to +6.9 ps
+     - -14.7 ps
+   * - ``u_partition_4``
+     - 312
+     - -38.2 to +7.0 ps
+     - -13.9 ps
+   * - ``u_partition_5``
+     - 204
+     - -38.5 to +6.7 ps
+     - -18.7 ps
+   * - ``u_partition_6``
+     - 204
+     - -23.9 to +44.3 ps
+     - +0.9 ps
+   * - ``u_partition_7``
+     - 204
+     - -35.9 to +43.5 ps
+     - -17.7 ps
+
+A register that feeds several partitions is counted with each. The same database after global
+routing and its repair (``5_1_grt.odb``) gives the same figures, all 16.9 ps earlier.
+
 Flat timing of the first full run's top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -264,6 +264,7 @@ if {$level eq "bsi_top"} {
   }
   set worst_offset 0.0
   set worst_register ""
+  set facing_lines {}
   foreach partition [dict keys $pin_arrivals] {
     set inputs {}
     set outputs {}
@@ -278,17 +279,24 @@ if {$level eq "bsi_top"} {
     set facing [concat [get_fanin -to $inputs -flat -startpoints_only -only_cells] \
       [get_fanout -from $outputs -flat -endpoints_only -only_cells]]
     set reference [dict get $arrivals $partition]
+    set offsets {}
     foreach cell $facing {
       foreach pin [get_pins -quiet -of_objects $cell] {
         set pin_name [get_full_name $pin]
         if {![dict exists $sinks registers $pin_name]} continue
         set value [dict get $sinks registers $pin_name]
         dict set arrivals [get_full_name $cell] $value
+        lappend offsets [expr {$value - $reference}]
         if {abs($value - $reference) > abs($worst_offset)} {
           set worst_offset [expr {$value - $reference}]
           set worst_register "[get_full_name $cell] against $partition"
         }
       }
+    }
+    if {[llength $offsets]} {
+      lassign [stats $offsets] count low mean high
+      lappend facing_lines [format "  %s %4d spine registers, offset %+.1f to %+.1f ps, mean %+.1f ps" \
+        $partition $count $low $high $mean]
     }
   }
   set spine [expr {[dict size $arrivals] - 8}]
@@ -301,7 +309,7 @@ if {$level eq "bsi_top"} {
   lappend lines [format "partition pins %.1f to %.1f ps, spread %.1f ps (limit %.0f ps), mean insertion %.1f ps (view %.1f to %.1f ps)" \
     $pin_low $pin_high $pin_spread $spread_limit $inner {*}$paths]
   lappend lines [format "spine registers %d, worst %+.1f ps from the partition they face (%s, limit %.0f ps)" \
-    $spine $worst_offset $worst_register $spread_limit]
+    $spine $worst_offset $worst_register $spread_limit] {*}$facing_lines
   lappend lines [format "partitions with insertion and spine registers: %.1f to %.1f ps, spread %.1f ps (limit %.0f ps)" \
     $low $high $spread $spread_limit]
   if {$pin_spread > $spread_limit} {
