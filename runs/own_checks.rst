@@ -247,7 +247,8 @@ The top's clock check has been seen failing on every top database so far and not
 a top with the buffered trunk from the clock port (commit 96856d1) it has run only at the tree
 stage, with wires estimated from placement, and not yet with extracted parasitics. Flat timing
 has not yet passed at either corner, because the only top with a final netlist has the design
-faults below.
+faults below. The top's rebuild that was under way during these runs stopped in its ECO stage
+without a final database, so no newer top has been timed flat.
 
 Final databases
 ---------------
