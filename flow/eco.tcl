@@ -39,8 +39,11 @@ global_route -start_incremental
 # At the top, partition outputs that cross 170 um of spine to the BIST
 # control came out at 340 to 450 ps of slew at SS once routed, over the
 # 320 ps limit that placement estimates had met.
+# The partitions' views give their input pins no slew limit, so a stream
+# net into three partitions was left 440 um long without a repeater (1.35 ns
+# of slew at the pins, read only by flat timing); a longest wire bounds them.
 if {[info exists eco_slew_margin]} {
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
 }
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 unset_dont_use $hold_cells

@@ -140,6 +140,7 @@ set route_end_iteration 30
 set eco_setup_margin 15
 # Slew and capacitance repair on extracted parasitics, with this margin (%)
 set eco_slew_margin 10
+set eco_max_wire_length 200
 set eco_hold_margin 6
 # The delay cell put ahead of a pin that hold repair left, and the setup
 # slack (ps) that a pin needs for it: HB1xp67 added 47 ps at SS to a scan
