@@ -77,3 +77,28 @@ placement step runs only where the level's settings ask for it, and the tree sta
 hardened blocks on the root clock net, on nets held by placement and on port patterns from the
 settings, none of which the partition has. Their content stamps were refreshed and the partition
 was not rebuilt from synthesis for this run; ``make`` from a clean checkout rebuilds it in full.
+
+Run with the outline goal
+-------------------------
+
+The limits now carry a goal on the die area (at most 22,600 um²). The partition was not rebuilt for
+it: the tree-stage script lost the top's old block-hanging code, the placement stage gained the top's
+edge-register step and the ECO stage the top's slew repair, none of which runs at this level (the
+partition's settings name no edge units, no trunk and no slew margin), so their stamps were
+refreshed once more. ``signoff run signoff/bsi_partition.toml -j 4 --record`` on the same databases
+then gave SIGNOFF PASS with 28 checks, the goal included::
+
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF PASS bsi_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die area (goal at most 22,600 um²)
+     - 22,544 um²
+   * - Setup at SS, hold at FF
+     - +10.2 ps, +4.4 ps
+   * - Power and IR drop (estimates)
+     - 9.44 mW; the ir check passes on its 2 items
