@@ -35,6 +35,62 @@ set before [net_pins]
 # Repair with a margin for the sign-off's own extraction
 global_route -start_incremental
 
+# Clocks that the tree stage left without a tree
+# The top's tree stage builds trees on the clk trunk's nets only, so tck
+# reached the test register's flops on three nets behind its port buffer
+# (26 to 32 clock pins each, 95 ps of clock slew at TT, limit 60 ps). Such a
+# net's clock pins are split by position into clusters, each behind a
+# buffer of its own. The tree builder crashed on these nets on a routed
+# database (signal 11 in forkRegisterClockNetwork), and the tck domain runs
+# at 25 MHz, so one level of buffers is enough.
+if {[info exists eco_clock_ports]} {
+  set block [ord::get_db_block]
+  set cluster_master [[ord::get_db] findMaster $eco_clock_cluster_buffer]
+  set clustered 0
+  foreach port $eco_clock_ports {
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lassign [$iterm getAvgXY] found x y
+          lappend sinks [list $iterm $x $y]
+        } elseif {[$master getType] eq "CORE" && [llength [$master getMTerms]] <= 4 && [[$iterm getMTerm] getName] eq "A"} {
+          lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {[llength $sinks] <= $clock_cluster_size} continue
+      set groups [expr {int(ceil([llength $sinks] / double($eco_clock_cluster_size)))}]
+      set sorted [lsort -integer -index 1 $sinks]
+      set size [expr {int(ceil([llength $sorted] / double($groups)))}]
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set xs [lmap member $members {lindex $member 1}]
+        set ys [lmap member $members {lindex $member 2}]
+        set name clkbuf_eco_[incr clustered]
+        set buffer [odb::dbInst_create $block $cluster_master $name]
+        $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set cluster_net [odb::dbNet_create $block clknet_eco_$clustered]
+        $cluster_net setSigType CLOCK
+        [$buffer findITerm Y] connect $cluster_net
+        foreach member $members {
+          set iterm [lindex $member 0]
+          $iterm disconnect
+          $iterm connect $cluster_net
+        }
+      }
+      puts "ECO: [$net getName] behind $port drove [llength $sinks] clock pins, now $groups clusters"
+    }
+  }
+  global_connect
+}
+
 # Slew on routed wires
 # At the top, partition outputs that cross 170 um of spine to the BIST
 # control came out at 340 to 450 ps of slew at SS once routed, over the

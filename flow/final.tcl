@@ -10,7 +10,21 @@ read_level_sdc 1
 # Only cells without metal go in after routing, since a decap's rails could
 # come too close to the wires
 filler_placement $fill_cells
+
+# Supplies of every cell
+# global_connect passes over dont_touch instances, which left the top's
+# clock trunk buffers without supply nets
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement
 
 # The database and DEF are written before extraction, which drops the

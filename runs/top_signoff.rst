@@ -1,6 +1,54 @@
 Top sign-off
 ============
 
+Run on the trunk build (stopped before drc)
+-------------------------------------------
+
+Run: ``signoff run signoff/bsi_top.toml -j 12 --record`` on the top built through GDS from
+synthesis with the east edge registers (RTL 66e4249), the clock trunk, the M5-to-M8 stack fix, the
+M8 offset and the ECO's slew repair (flow at bea2c3a, 8 threads). It was stopped after 16 minutes,
+with drc and rtl still running, once its misses had pointed at the next ECO. Every class that the
+first full run failed on for the tree stage's gated-clock fault passes now, and so does setup:
+
+::
+
+   FAIL  equiv        6 of 7 items passed
+           fail pending/registers: nothing fails under the pending row bsi_top:equiv:registers: remove the row
+   FAIL  gatesim      24 of 26 items passed
+           fail pending/final/*: nothing fails under the pending row bsi_top:gatesim:final/*: remove the row
+           fail pending/synth/test=stuck*: nothing fails under the pending row bsi_top:gatesim:synth/test=stuck*: remove the row
+   FAIL  grid         6 of 7 items passed
+           fail pins: 26 supply pins are on no net of their kind (global_connect ties cells that were added late): clktrunk_1_0/VDD, ...
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst place8059/A 0.3419 ns (at most 0.32), wire11425/Y 0.3279 ns
+   FAIL  slack        34 of 37 items passed
+           fail pending/setup/*: nothing fails under the pending row bsi_top:slack:setup/*: remove the row
+           fail hold/func/FF: -0.009269 ns, u_merger/g_buffer[7].u_buffer/front_record[27]$_DFF_P_/QN to
+                u_merger/g_buffer[6].u_buffer/front_record[47]$_DFF_P_/SI; 7 of 13660 endpoints miss
+   FAIL  power        4 of 5 items passed
+           fail pending/run: nothing fails under the pending row bsi_top:power:run: remove the row
+   OPEN  ir           0 of 1 items passed
+           error run: the current of clktrunk_1_0, clktrunk_1, clktrunk_0_0 and 10 more cannot be counted, since their supply pins are on no supply net
+   FAIL  clocks       14 of 17 items passed
+           fail pending/port_skew/*: nothing fails under the pending row bsi_top:clocks:port_skew/*: remove the row
+           fail slew/func/TT: 95.256 ps (at most 60), u_tap.data_shift_q[57]$_DFFE_PN0P_/CLK; 60 of 6011 pins over
+   PASS  lock, rebuilt, size, structure, design, bench, coverage, parasitics, corners, placement,
+         crossings, macros, constrained, exceptions, sdc, mutants, lvs, routing
+
+Three causes remained, each fixed in the ECO and fill stages on the routed database:
+
+- ``grid`` and ``ir``: the trunk's buffers are dont_touch, and ``global_connect`` passes over
+  dont_touch instances, so they had no supply nets. The fill stage now clears dont_touch around
+  ``global_connect``.
+- ``clocks`` slew: the trunk stage builds trees on the clk trunk's nets only, so the test
+  register's 58 flops on ``tck`` hung on two nets behind the port buffer (32 and 26 clock pins,
+  95 ps at TT). The ECO stage builds a tree on a clock net behind a listed port that still drives
+  more clock pins than a cluster.
+- ``slack`` hold at FF: a scan hop between two spine columns (launch on column 2 at 278 ps, capture
+  on column 1 at 369 ps at FF, through a delay cell that the gate balancing put ahead of the
+  capturing gate). The flow's ECO left +6.0 ps and the final extraction after routing every net
+  again read -9.3 ps, so the ECO's hold margin went from 6 to 20 ps.
+
 First full run
 --------------
 

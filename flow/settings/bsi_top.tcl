@@ -136,12 +136,19 @@ set route_end_iteration 30
 
 # ECO
 # Margins over the flow's extraction. Sign-off read a halo output 13 ps and a
-# scan input's hold 4 ps worse than the flow's final stage did.
+# scan input's hold 4 ps worse than the flow's final stage did, and routing
+# every net again after the repair took another 15 ps of hold from scan hops
+# between the spine's columns (+6.0 ps after the repair, -9.3 ps final).
 set eco_setup_margin 15
 # Slew and capacitance repair on extracted parasitics, with this margin (%)
 set eco_slew_margin 10
 set eco_max_wire_length 200
-set eco_hold_margin 6
+set eco_hold_margin 20
+# Clock ports whose nets get a tree here if one still drives more register
+# clock pins than a cluster
+set eco_clock_ports {tck}
+set eco_clock_cluster_buffer BUFx8_ASAP7_75t_L
+set eco_clock_cluster_size 12
 # The delay cell put ahead of a pin that hold repair left, and the setup
 # slack (ps) that a pin needs for it: HB1xp67 added 47 ps at SS to a scan
 # input's path in a placement-estimate trial
