@@ -102,3 +102,13 @@ then gave SIGNOFF PASS with 28 checks, the goal included::
      - +10.2 ps, +4.4 ps
    * - Power and IR drop (estimates)
      - 9.44 mW; the ir check passes on its 2 items
+
+Release run
+-----------
+
+``signoff run signoff/bsi_partition.toml --release -j 4`` on the same databases, which allows nothing
+to be open, gave::
+
+   SIGNOFF PASS bsi_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures (die area 22,544 um², setup +10.2 ps at SS, hold +4.4 ps at FF, 9.44 mW).
