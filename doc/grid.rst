@@ -128,7 +128,7 @@ height of an M8 strap leaves M6 landings taller than the 0.64 um that M6 allows 
 than 0.045 um, which is what the top's first full sign-off run found (768 M6 width and 59,893 V6
 spacing markers). The settings ``m5_m8_cut_pitch`` (0.078 um) and ``m5_m8_max_rows`` (6) in
 ``flow/settings/bsi_top.tcl`` now give a column of six cuts with 0.444 um landings, as read from the
-power grid stage of the rebuild. Sign-off's drc has not yet run on a top built with this stack.
+power grid stage of the rebuild. Sign-off's drc passes on the top built with this stack (trunk build of commit 3b8d9f9).
 
 IR drop
 -------
@@ -167,27 +167,17 @@ the top now being rebuilt has been signed off.
      - 0.53% (3.68 mV)
      - 0.6%
      - Partition sign-off, ``runs/partition_signoff.rst``
-   * - VDD
+   * - Worse rail
      - Top drop
-     - Not yet measured
+     - 1.052% (7.36 mV)
      - 1.8%
-     - Top sign-off. The first full run (``runs/top_signoff.rst``) gave no figure, because its
-       workload failed on that final netlist
-   * - VSS
-     - Top drop
-     - Not yet measured
-     - 1.8%
-     - Same as VDD
-   * - VDD
+     - Top sign-off on the trunk build of commit 3b8d9f9 (``runs/top_signoff.rst``), workload power
+       86.97 mW for the whole block with each partition at its own 9.445 mW
+   * - Worse rail
      - Sum of both levels
-     - Not yet measured
-     - 2.4%
+     - 1.578% (11.05 mV), 1.973% at 1.25 times the workload's power
+     - 2.4% (3% at 1.25 times)
      - ``make check-ir`` on both sign-off folders (``runs/own_checks.rst``)
-   * - VSS
-     - Sum of both levels
-     - Not yet measured
-     - 2.4%
-     - Same as VDD
 
 At 1.25 times the workload's power the partition's drops become 0.52% on VDD and 0.66% on VSS,
 against 3% for the sum. These two figures are scaled from the partition's sign-off run, not solved.

@@ -470,3 +470,55 @@ Weaknesses
 ``flat_timing.tcl`` picked the partitions by instance name (``u_partition_*``), which now also
 names the top's clock buffers for them (``clkbuf_block_u_partition_0``), and it stopped with ``188
 partition instances in the top, expected 8``. It now picks them by their cell.
+
+Trunk build
+-----------
+
+Run on the top built by the flow of commit 3b8d9f9 (clock trunk, east edge registers, the ECO with
+the tck clusters and the 20 ps hold margin), with sign-off's netlist and SPEF of that build and the
+signed-off partition's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Result
+   * - ``flat-timing``, setup
+     - -83.3 ps (spine -42.0, halo +204.1)
+     - +177.5 ps
+     - fail at SS
+   * - ``flat-timing``, hold
+     - +13.6 ps (spine +68.3, halo +163.0, inside +13.6)
+     - +4.6 ps (spine +22.9, halo +66.1)
+     - pass
+   * - ``flat-timing``, partition pins over their slew limit
+     - 31 (worst 446.4 ps at ``u_partition_4/hold4494/A``)
+     - 8 (worst 368.8 ps)
+     - fail
+   * - ``check-clocks-top``, partition pins
+     - 255.3 to 270.5 ps (15.1 ps spread)
+     - 176.4 to 190.4 ps (13.9 ps)
+     - within 25 ps
+   * - ``check-clocks-top``, spine registers against their partition
+     - worst -55.8 ps, spread 94.7 ps
+     - spread 82.5 ps
+     - fail
+   * - ``check-slvt``
+     - 0.13% partition, 0.75% top
+     -
+     - pass
+   * - ``check-utilization``
+     - 60.39%, aspect 1.9917
+     -
+     - pass
+
+The setup miss is the stream port's (``stream_valid`` into the intake buffer's enables), which
+sign-off also reads (-53.5 ps). The slew misses are partition input pins on the stream nets, whose
+views carry no slew limit, so neither the ECO's slew repair nor sign-off judges them. The spine
+registers sit on average 14 to 22 ps before the partition they face: the tree stage aims at the pin
+plus the view's midpoint insertion (271.6 ps), while the partition's own registers average 290.8 ps
+behind the pin, and the spread within each column (up to 75 ps) comes from the cluster trees and
+the gate groups. Aiming at the partition's mean register latency and balancing the gate groups
+against the free registers are the next steps on the tree.

@@ -16,3 +16,10 @@ grt-3,bsi_top,global route,-98.9,-8333.4,-71.7,0,not run,3998.6,25785,15f33fc,pa
 route-5,bsi_top,detailed route,,,,0,0 (router),,,89fb798,seven iterations to 0 violations with the M5 straps short of the partition pins (121 stood before); no antenna violation
 eco-1,bsi_top,ECO after detailed route,-7.9,-7.9,-35.8,0,0 (router),4025.2,26086,89fb798,flow's final extraction; 22 hold cells; every net routed again after DRT-1231 in the incremental route; sign-off figures in runs/top_signoff.rst
 grt-4,bsi_top,global route,-111.1,-9396.6,-71.8,0,not run,3992.6,25746,025558b,taps traced to the clock port; detailed route stopped for lack of time
+grt-5,bsi_top,global route,-87.4,-2595.3,-119.2,0,not run,3996.3,25800,d3dabe6,RTL before the east edge registers with the old tree and the M5-to-M8 stack fix; detailed route 0 violations; stopped in the ECO once the trunk build was ahead
+trunk-B,bsi_top,clock tree,0.5,0.0,0.5,not run,not run,4001.9,26016,96856d1,H-tree trunk and east edge registers (RTL 66e4249); partition pins 335.5 to 337.3 ps; placement estimate
+trunk-B,bsi_top,global route,-0.1,-0.2,5.0,0,not run,4064.1,26344,96856d1,same build; no overflow
+trunk-B2,bsi_top,ECO after detailed route,17.5,0.0,6.0,0,0 (router),4098.8,26687,bea2c3a,flow's extraction with new nets on wire loads; 215 slew buffers and 24 hold buffers; every net routed again
+trunk-B2,bsi_top,final,21.9,0.0,-9.3,0,0 (router),4098.8,26687,bea2c3a,flow's final extraction; sign-off stopped before drc (runs/top_signoff.rst)
+trunk-C,bsi_top,ECO after detailed route,2.3,0.0,20.0,0,0 (router),4454.5,30165,3b8d9f9,hold margin 20 ps put 2327 hold buffers in; tck clusters; new nets on wire loads
+trunk-C,bsi_top,final,-69.8,-1699.3,11.8,0,0 (router),4454.5,30165,3b8d9f9,flow's final extraction; hold buffers on stream_valid's fan-out to the intake buffer's enables cost the setup

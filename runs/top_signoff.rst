@@ -1,6 +1,62 @@
 Top sign-off
 ============
 
+Run on the trunk build with the ECO fixes
+-----------------------------------------
+
+Run: ``signoff run signoff/bsi_top.toml -j 12 --record`` on the top of the previous run with its
+ECO stage run again by the flow of commit 3b8d9f9 (tck clusters, supplies on the trunk's buffers,
+hold margin 20 ps), then fill and GDS, against the signed-off partition. The hand-off views were
+built from the same databases first (``rebuilt`` compares them).
+
+::
+
+   FAIL  equiv        6 of 7 items passed, 70 s
+           fail pending/registers: nothing fails under the pending row bsi_top:equiv:registers: remove the row
+   FAIL  gatesim      24 of 26 items passed, 306 s
+           fail pending/final/*: nothing fails under the pending row bsi_top:gatesim:final/*: remove the row
+           fail pending/synth/test=stuck*: nothing fails under the pending row bsi_top:gatesim:synth/test=stuck*: remove the row
+   OPEN  electrical   9 of 13 items passed, 537 s
+           fail slew/func/SS: 4 pins over; worst place8003/A 0.402 ns (at most 0.32), place8059/A 0.3353 ns (at most 0.32) [open: 19 pins over 320 ps at SS (worst 450 ps at place7461/A), 3 at TT, 1 at FF
+           fail slew/func/TT: 1 pins over; worst place8003/A 0.3229 ns (at most 0.32) [open: 19 pins over 320 ps at SS (worst 450 ps at place7461/A), 3 at TT, 1 at FF; not diagnosed]
+           fail slew/shift/SS: 4 pins over; worst place8003/A 0.402 ns (at most 0.32), place8059/A 0.3353 ns (at most 0.32) [open: 19 pins over 320 ps at SS (worst 450 ps at place7461/A), 3 at TT, 1 at F
+           fail slew/shift/TT: 1 pins over; worst place8003/A 0.3229 ns (at most 0.32) [open: 19 pins over 320 ps at SS (worst 450 ps at place7461/A), 3 at TT, 1 at FF; not diagnosed]
+   FAIL  slack        35 of 37 items passed, 540 s
+           fail pending/hold/*: nothing fails under the pending row bsi_top:slack:hold/*: remove the row
+           fail setup/func/SS: -0.053471 ns (at least 0), stream_valid to u_intake/buffer_q[0][53]$_DFFE_PP_/D; 40 of 13663 endpoints miss, by 1.009 ns in all [open: -34.5 ps at SS on 41 endpoints, led b
+   FAIL  power        4 of 5 items passed, 566 s
+           fail pending/run: nothing fails under the pending row bsi_top:power:run: remove the row
+   FAIL  clocks       14 of 17 items passed, 710 s
+           fail pending/port_skew/*: nothing fails under the pending row bsi_top:clocks:port_skew/*: remove the row
+           fail slew/func/TT: 75.323 ps (at most 60), g_port[7].u_port.bist_fail_q[1]$_DFF_P_/CLK; 7 of 6011 pins over [open: 204 ps at TT (limit 60 ps) at 244 register clock pins, led by partition 0's s
+           fail slew/shift/TT: 75.323 ps (at most 60), g_port[7].u_port.bist_fail_q[1]$_DFF_P_/CLK; 7 of 6011 pins over [open: 204 ps at TT (limit 60 ps) at 244 register clock pins, led by partition 0's 
+   FAIL  ir           2 of 3 items passed, 985 s
+           fail pending/run: nothing fails under the pending row bsi_top:ir:run: remove the row
+   FAIL  rtl          6 of 7 items passed, 1367 s
+           fail pending/registers: nothing fails under the pending row bsi_top:rtl:registers: remove the row
+   FAIL  drc          3 of 4 items passed, 2300 s
+           fail pending/rule/*: nothing fails under the pending row bsi_top:drc:rule/*: remove the row
+   SIGNOFF FAIL bsi_top (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir, drc, slack, clocks; open: electrical; not applicable: frozen, antenna, faults, record
+   PASS  lock, rebuilt, size, structure, design, bench, coverage, placement, crossings, parasitics, corners, grid, mutants, constrained, exceptions, sdc, macros, lvs, routing, levels, goals
+
+Every check that the first full run failed for the tree stage's gated-clock fault passes, drc
+passes with the new spine stacks (the default draw of 468 windows), and the run's figures include
+die area 227,070 um² (goal 228,000), power 86.97 mW and IR drop 1.052% at the top, estimates that
+rest on the bank power figure (1.578% summed with the partition, ``make check-ir``). The rows that
+nothing fails under have been taken out of ``signoff/pending``. The grid, ir and hold misses of the
+previous run are gone, and the tck tree no longer leads the clock slew. What remains:
+
+- ``slack`` setup at SS: 40 paths from ``stream_valid`` into the intake buffer's enables. With
+  the 20 ps margin the ECO's hold repair inserted 2,327 hold buffers (138 endpoints with 6 ps), and
+  some sit on ``stream_valid``'s fan-out, whose minimum input delay is 0. The flow's final stage
+  read -69.8 ps on the same path (``hold12786``, 180 ps, after ``place6589`` with 54 loads). The
+  previous ECO, with 6 ps, met setup and missed hold by 9.3 ps on one scan hop. A margin between
+  the two, or review case T6's change to the intake, is the next step.
+- ``electrical``: four pins at SS over 320 ps after the slew repair (worst 402 ps at
+  ``place8003/A``).
+- ``clocks``: 75.3 ps at TT on seven register clock pins (``g_port[7].u_port.bist_fail_q[1]`` and
+  others).
+
 Run on the trunk build (stopped before drc)
 -------------------------------------------
 

@@ -3,73 +3,96 @@
 Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.0625 GHz
 (941.18 ps). The top level `bsi_top` holds eight copies of one hardened partition
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
-own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The partition is signed off
-(SIGNOFF PASS); the top is not.** The top's open items are listed below and in `signoff/pending`.
+own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The partition is signed off (SIGNOFF PASS, release run included); the top is not.** The top's last sign-off run fails on setup at the west stream port, a few slew pins and clock slew on seven pins, and its own checks on flat timing and clock balance fail; every open item is in `signoff/pending` and below. Release 1.0 is not cut, since the top is not signed off.
 
-![routed partition](runs/bsi_partition_routed.png)
-
-The routed top, with its M8 and M9 mesh and bump fingers:
-
-![top level](runs/bsi_top_routed.png)
+![routed top: partitions, spine and channels, with the clock trunk highlighted](runs/bsi_top_routed.png)
 
 ## Targets and results
 
-Partition figures come from its sign-off run on the build of commit 6127896
-(`runs/partition_signoff.rst`); the top's from its first full sign-off run, on the build of commit
-89fb798 with every net routed again in the ECO stage (`runs/top_signoff.rst`), and from the flow's
-own stage reports of that build. Figures that rest on the typical-only bank model or on the bank
-power figure are estimates.
+The top's figures come from the build that the flow of commit 3b8d9f9 made (flow, RTL and
+constraints are unchanged up to the commit that carries this README) and from its sign-off run
+"trunk build with the ECO fixes" (`runs/top_signoff.rst`), the flow's own stage reports and the
+project's own checks (`runs/own_checks.rst`). The partition's come from its sign-off and release
+runs of today on its databases, kept through script changes that do nothing at that level
+(`runs/partition_signoff.rst`). Figures that rest
+on the typical-only bank model or on the bank power figure are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | at most 520 cycles a dwell | 516 | bench `workload` (both sign-off runs) |
-| Stream and halo latency | at most 6 and 5 cycles | 6 and 4 | `make spine-latency` (`runs/spine_latency.rst`) |
-| Coverage | 90% lines and branches | top 99.7% lines, 98.4% branches; partition bench 100%, 100% | `signoff run --only coverage` in CI; partition sign-off run |
-| Mutants | 85% all, 70% control | top 93.3%, 100%; partition 90%, 85%; survivors in `runs/mutants_survivors.txt` | CI; partition sign-off run |
-| Partition cells | 25,000 estimate, 50,000 ceiling | 38,463 synthesized, 44,446 placed (CFAR_LANES 2; `runs/lanes.rst`) | partition sign-off run |
-| Top cells | 13,000 estimate, 26,000 ceiling | 17,125 synthesized; size check passes (partitions not counted) | `make bsi_top-synth`; top sign-off run |
-| Partition outline | 2:1 at 56% | 211.896 x 106.392 um, 60.39% routed | `make check-utilization` |
+| Throughput | at most 520 cycles a dwell | 516 | bench `workload`, top sign-off run |
+| Stream and halo latency | at most 6 and 5 cycles | 6 and 4 | `make spine-latency` on RTL 66e4249 (`runs/spine_latency.rst`) |
+| Coverage | 90% lines and branches | top 99.66% lines, 98.46% branches; partition 100%, 100% | top and partition sign-off runs |
+| Mutants | 85% all, 70% control | top 96.7%, 100%; partition passes; survivors in `runs/mutants_survivors.txt` | top and partition sign-off runs |
+| Partition cells | 25,000 estimate, 50,000 ceiling | 38,463 synthesized, 44,446 placed (CFAR_LANES 2, `runs/lanes.rst`) | partition sign-off run |
+| Top cells | 13,000 estimate, 26,000 ceiling | 17,930 synthesized; size check passes (partitions not counted) | top sign-off run |
+| Partition outline | 2:1 at 56%, die at most 22,600 um² | 211.896 x 106.392 um (22,544 um²), 60.39% | partition sign-off goals, `make check-utilization` |
+| Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,070 um²); goal passes | top sign-off goals |
 | Partition timing | met at sign-off | setup +10.2 ps (SS), hold +4.4 ps (FF) | partition sign-off run |
-| Partition power, IR (estimates) | IR at most 0.6% | 9.44 mW, 0.53% | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | partition sign-off run |
-| Top routing | no violation | detailed route and ECO route with 0 violations, no antenna violation | flow's `drt` and `eco` stages |
-| Top timing | met at sign-off | setup -34.5 ps (SS, 41 endpoints), hold -13.8 ps (FF, 6 endpoints) | top sign-off run |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL (see below) | top sign-off run |
-| SLVT share | at most 28% | 0.13% partition, 2.69% top | `make check-slvt` |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition (8 chains) and the routed top of the first full run (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
+| Partition power, IR (estimates) | IR within its share | 9.44 mW, 0.53% | partition sign-off run |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release run **SIGNOFF PASS**, 29 | `runs/partition_signoff.rst` |
+| Top timing | met at sign-off | setup -53.5 ps (SS, 40 endpoints at the stream port), hold met at FF | top sign-off run |
+| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 255.3 to 270.5 ps routed (15.1 ps spread); 335.5 to 337.3 ps estimated at the tree stage | `make check-clocks`, tree stage log (`runs/top_clock.rst`) |
+| Clock slew and port skew | 60 ps at TT, skew at port registers within the budget | 75.3 ps on 7 of 6,011 clock pins; port skew passes | top sign-off run |
+| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 1.052%, sum with the partition 1.578% (1.973% at 1.25 times); block power 86.97 mW | top sign-off run, `make check-ir` |
+| Top DRC | no class beyond a stock block's | passes (468 of 2,340 windows, the tool's default draw; no other `--seed` run yet) | top sign-off run |
+| SLVT share | at most 28% | 0.13% partition, 0.75% top | `make check-slvt` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the routed top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; with the pending rows cleared as the run asks, what fails is setup, clock slew and data slew, all in `signoff/pending` | `runs/top_signoff.rst` |
 
 ## Closed and open
 
-Closed: specification and review table (`doc/`), reference model, RTL of both levels, the
+Closed: specification and review tables (`doc/`), reference model, RTL of both levels, the
 self-checking bench, spine latency monitor and four-state simulation, SDC for both levels and
-modes, scan insertion and the shift simulation, and the flow to GDS with a scripted timing ECO. The
-partition is signed off. Both levels have a routed database and a GDS built by `make`, and `signoff
-run` has been run in full on both. RTL freeze is declared at commit e59d4c4. One RTL change came
-after it, with its reason: `bsi_spine_pipe` marks its registers `keep`, because synthesis had
-merged the intake's and the scheduler's hold pipes into one register at the centre of the spine
-(276 failing paths in the top's placement, `runs/top_route.rst`).
+modes, scan insertion and the shift simulation, and the flow to GDS with a scripted ECO stage. The
+partition is signed off, its release run included. The top has a clock trunk designed for it (an
+H-tree from the south-middle port to the eight partition pins, spine registers in cluster trees
+delayed by the partition's insertion, `doc/plan.rst` and `runs/top_clock.rst`), registered east
+ports, and a routed database and GDS built by `make`. On the top, equivalence, the RTL check, every
+gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid, port skew, hold
+and LVS now pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
+test register description and integration notes are in `doc/`.
+
+RTL freeze was declared at commit e59d4c4. Two changes came after it, each with its reason:
+`bsi_spine_pipe` marks its registers `keep`, because synthesis had merged the intake's and the
+scheduler's hold pipes into one register at the centre of the spine (`runs/top_route.rst`); and the
+east ports got two-entry skid buffers (`u_det_edge`, `u_beam_edge`, commits 3fe6fa9 and 66e4249),
+because the first full sign-off run missed setup by 34.5 ps on `beam_ready` into a scheduler
+register 570 um from its pin while `det_ready` fanned out into 64 registers along the spine. They
+cost one cycle on each east port and no throughput, and their review is in `doc/design_review.rst`
+(T1 to T7).
 
 Open, with their figures in `signoff/pending`:
-- The top's first full sign-off run (SIGNOFF FAIL, 18 checks pass) fails equiv, rtl, gatesim,
-  power, ir, drc, slack, clocks, electrical, structure and crossings (`runs/top_signoff.rst`).
-  Structure (two record bits that are always zero) and crossings (an entry for a mode that
-  sign-off does not search) are settled in the configuration since, and pass in a run of those
-  two checks alone on the same build (`signoff run --only lock,structure,crossings`). One fault in the tree stage explains equiv, rtl, the
-  final-netlist gate simulations, power and ir: it moved two ungated merger registers onto a gated
-  clock. The fix is committed (025558b); the top was rebuilt with it through global routing
-  (setup -111.1 ps, hold -71.8 ps, run `grt-4`), and its detailed routing was stopped for lack of
-  time, so the top has not been signed off on a build with the fix.
-- Top drc: 768 M6 width and 59,893 V6 spacing markers in the spine grid's M5-to-M8 via stacks,
-  which need a wider `-cut_pitch`; not yet made.
-- Top setup misses by 34.5 ps on the `beam_ready` path into a scheduler register that the placer
-  put 570 um from its port; the global placer would not hold the scheduler at the east end
-  (trials in `runs/top_route.rst`). Hold misses by 13.8 ps inside the scheduler.
-- Top clock slew (204 ps at TT on 244 pins, limit 60 ps) and data slew (19 pins over at SS) were
-  not diagnosed. The top's synthesized-netlist `stuck` simulation does not see its stuck bank bit.
-- No top IR figure exists yet, so the summed IR drop and review case C1's ir are not measured;
-  C1's drc is in the top run (it fails, above). The own checks on final databases are in
-  `runs/own_checks.rst`: SLVT and utilization pass; flat timing, the top's clock balance and the
-  IR sum fail, and two of those results carry weaknesses of the scripts that are listed there.
+- Top setup misses by 53.5 ps at SS on 40 paths from `stream_valid` into the intake buffer's write
+  enables. The ECO's hold margin of 20 ps (raised from 6 ps for one scan hop between spine columns)
+  put hold cells on that fan-out, whose minimum input delay is 0. With 6 ps the same build met
+  setup and missed hold by 9.3 ps on 7 endpoints. The fix that costs no cycle is review case T6:
+  write the buffer whenever `stream_ready` is high, so that `stream_valid` drives only the
+  pointers.
+- Four data pins over the 320 ps slew limit at SS (one at TT) after the ECO's slew repair, and
+  clock slew of 75.3 ps at TT on seven register clock pins.
+- Own checks (`runs/own_checks.rst`): flat timing fails at SS on the same stream paths and on 31
+  partition input pins over their slew limit, which the partition views do not carry, so sign-off
+  does not see them; the top's clock balance reads a spread of 94.7 ps at SS among the spine
+  registers against the plan's 25 ps, while the partition pins agree within 15.1 ps. SLVT,
+  utilization and the IR sum pass.
+- DRC was run with the default window draw only; the second `--seed` run that was planned is not done.
+
+## Hand-off views
+
+`make handoff` builds what chip integration takes from the final databases of both levels into
+`build/handoff/`: the top's GDS with fill and the partition's GDS merged (checked against the
+partition's own GDS), an abstract LEF (signal pins on M4 at the west and east edges and M5 at the
+south, M1 to M8 blocked, the M9 bump fingers as VDD and VSS), Liberty timing models at SS, TT and FF
+with the clock pin's insertion, SDC at the block's ports for `func` and `shift`, the final netlists
+of both levels with and without fill and taps, and SPEF at each corner (ASAP7 has one RC set, so
+the three are the same extraction). `make handoff-views` copies the LEF, Liberty and SDC, with
+`MANIFEST.rst` (size and SHA-256 of every file, the commit and the source databases), into
+`views/`, where they are committed and compared by sign-off with the built ones (`[[rebuilt]]`).
+`make check-handoff` reads the views back and checks that the LEF, each Liberty view and the
+netlist have the same pins and that two copies link, and `make check-handoff-bad` shows it failing
+on a LEF without `tdo`. The integration notes, the grid note and the test register description are
+`doc/integration.rst`, `doc/grid.rst` and `doc/test_register.rst`.
+
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off (only SIGNOFF PASS
@@ -84,10 +107,10 @@ mutants of `bsi_top`, the partition's bench, the spine latency monitor, the four
 simulation, the partition through placement with scan, the top's synthesis, early sign-off of
 both levels and the floorplan and chain check.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs `signoff run` on each,
-partition first, then the project's own checks (`make own-checks`: SLVT share, utilization and
-outline, clock balance, summed IR drop and flat timing). Stages are also reachable one by one:
-`make bsi_partition-{synth,floorplan,pdn,place,cts,grt,route,final,gds,views}` and the same for
-`bsi_top`, `make scan-shift`, `make layout-images`. A stage is redone when the content of its
-scripts, constraints or settings section changes. `build/` should be a link to a folder outside
-the checkout.
+`make signoff` rebuilds both levels from a clean checkout to GDS, builds the hand-off views and
+runs `signoff run` on each, partition first, then the project's own checks (`make own-checks`:
+SLVT share, utilization and outline, clock balance, summed IR drop and flat timing). Stages are
+also reachable one by one: `make bsi_partition-{synth,floorplan,pdn,place,cts,grt,route,final,gds,views}`
+and the same for `bsi_top`, `make scan-shift`, `make layout-images`. A stage is redone when the
+content of its scripts, constraints or settings section changes. `build/` should be a link to a
+folder outside the checkout. The flow runs with `THREADS=8`, and its results repeat at that count.
