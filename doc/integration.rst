@@ -105,10 +105,11 @@ by those of the new build.
      - 388.4 to 480.3
      - ``make check-clocks`` on the final databases, ``runs/own_checks.rst``
    * - ``clk`` arrival at the eight partition pins
-     - 413.5 to 460.9
+     - 255.3 to 270.5
      - Not measured
-     - 262.4 to 323.0
-     - Same as the row above
+     - 176.4 to 190.4
+     - ``make check-clocks`` on the trunk build of commit 3b8d9f9 (``runs/own_checks.rst``); the
+       first full run had 413.5 to 460.9 at SS
    * - Mean ``clk`` latency inside a partition, added to its pin arrival
      - 290.8
      - 213.3
@@ -120,9 +121,10 @@ by those of the new build.
      - 91.2
      - Top's first full sign-off run, ``runs/top_signoff.rst``
 
-In that build the port registers are not yet balanced. The port skew is 54.5 ps at SS against the
-47.1 ps that sign-off allows, and the partitions and the spine registers at their ports spread over
-135.5 ps against the 25 ps of the timing chapter. Both are among the open items below.
+The other rows come from the first full run. On the trunk build of commit 3b8d9f9 the port skew
+passes at sign-off, the partition pins agree within 15.1 ps at SS, and the spine registers still
+spread over 94.7 ps about the partitions they face, against the 25 ps of the timing chapter, which
+is among the open items below.
 
 Port budgets
 ------------
