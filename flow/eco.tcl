@@ -91,6 +91,107 @@ if {[info exists eco_clock_ports]} {
   global_connect
 }
 
+# Clock leaves that reach too far
+# Along the spine the registers are dense, and the tree builder's clusters of
+# 20 clock pins spread over up to 121 um (x plus y), which gave 75.3 ps of
+# clock slew at TT (limit 60 ps) at the far pins of one leaf. Such a leaf's
+# pins are split in halves along the span's longer axis, and the half whose
+# centre lies further from the leaf buffer moves to a twin of that buffer,
+# fed from the same net and placed at that half's centre, so that both
+# halves keep one buffer stage.
+if {[info exists eco_clock_leaf_span]} {
+  set block [ord::get_db_block]
+  set split_leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq {} || [llength $sinks] < 4 || [$driver findITerm A] eq "NULL"} continue
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[ord::dbu_to_microns [expr {$dx + $dy}]] <= $eco_clock_leaf_span} continue
+    set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    set far_distance -1
+    foreach part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+      set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+      if {$distance > $far_distance} {
+        set far_distance $distance
+        set far [list $part $cx $cy]
+      }
+    }
+    lassign $far part cx cy
+    set name clkbuf_eco_leaf_[incr split_leaves]
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    $twin setLocation $cx $cy
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    set twin_net [odb::dbNet_create $block clknet_eco_leaf_$split_leaves]
+    $twin_net setSigType CLOCK
+    [$twin findITerm Y] connect $twin_net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    puts [format "ECO: clock leaf %s spread over %.1f um, %d of its %d clock pins moved to %s" [$net getName] \
+      [ord::dbu_to_microns [expr {$dx + $dy}]] [llength $part] [llength $sinks] $name]
+  }
+  puts "ECO: $split_leaves clock leaves split"
+  global_connect
+}
+
+# Partition outputs that drive a long wire
+# A partition's output pin is driven from inside the partition, and the
+# nets from partition 4's test flags and partition 7's detection data to the
+# spine's far registers are 125 to 160 um long in one piece: 402 ps of slew
+# at SS at the load (limit 320 ps), which the slew repair did not buffer. A
+# buffer beside the pin drives such a net.
+if {[info exists eco_block_output_reach]} {
+  set block [ord::get_db_block]
+  set output_buffers 0
+  set long_outputs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      lassign [$iterm getAvgXY] found px py
+      set reach 0
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [$load getAvgXY] found lx ly
+        set reach [expr {max($reach, abs($lx - $px) + abs($ly - $py))}]
+      }
+      if {[ord::dbu_to_microns $reach] > $eco_block_output_reach} {
+        lappend long_outputs [list [$net getName] [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]]
+      }
+    }
+  }
+  foreach output $long_outputs {
+    lassign $output name px py
+    insert_buffer -net [get_nets $name] -buffer_cell $eco_block_output_buffer -location [list $px $py] \
+      -buffer_name eco_out_$output_buffers -net_name eco_out_net_$output_buffers
+    incr output_buffers
+  }
+  puts "ECO: $output_buffers partition outputs over $eco_block_output_reach um get a buffer beside the pin"
+}
+
 # Slew on routed wires
 # At the top, partition outputs that cross 170 um of spine to the BIST
 # control came out at 340 to 450 ps of slew at SS once routed, over the
@@ -98,12 +199,25 @@ if {[info exists eco_clock_ports]} {
 # The partitions' views give their input pins no slew limit, so a stream
 # net into three partitions was left 440 um long without a repeater (1.35 ns
 # of slew at the pins, read only by flat timing); a longest wire bounds them.
+# The partitions' views give their input pins no slew limit, so the design's
+# limit is set here and binds those pins as well; without it a stream net
+# reached partition 4 with 446 ps of slew at SS.
+if {[info exists eco_max_transition]} {
+  set_max_transition $eco_max_transition [current_design]
+}
 if {[info exists eco_slew_margin]} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -max_wire_length $eco_max_wire_length
 }
 repair_timing -setup -setup_margin $eco_setup_margin -sequence "sizeup,swap,buffer"
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
+# A level may bar hold cells that would take a path's setup slack below a
+# margin: at the top, with a 20 ps hold margin, hold cells on stream_valid's
+# fan-out cost 53.5 ps of setup
+set hold_args {}
+if {[info exists eco_hold_setup_margin]} {
+  lappend hold_args -setup_margin $eco_hold_setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10 {*}$hold_args
 
 # repair_timing can leave endpoints below the margin (RSZ-0064), such as a
 # scan input whose chain head sits behind a late clock gate. A delay cell
@@ -138,6 +252,7 @@ check_placement -verbose
 # Nets whose pins changed or moved lose their wires and are routed again
 set after [net_pins]
 set touched 0
+set changed {}
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [[ord::get_db_block] findNet $name]
@@ -145,15 +260,22 @@ dict for {name pins} $after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  dict set changed $name 1
   incr touched
 }
 # A level may route every net again, keeping the guides: at the top, the
 # router stopped on a pin without an access point (DRT-1231) on a net that
 # the repair had not touched, next to cells that it had moved
+# A level may keep the wires of clock nets that the repair did not touch: at
+# the top, routed again, they moved the arrivals at the ends of the scan hops
+# between the spine's columns, and hold there went from +6.0 ps after the
+# repair to -9.3 ps.
 if {[info exists eco_route_all] && $eco_route_all} {
   set touched 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
+    if {[info exists eco_keep_clock_wires] && $eco_keep_clock_wires && [$net getSigType] eq "CLOCK"
+        && ![dict exists $changed [$net getName]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -143,7 +143,24 @@ set eco_setup_margin 15
 # Slew and capacitance repair on extracted parasitics, with this margin (%)
 set eco_slew_margin 10
 set eco_max_wire_length 200
-set eco_hold_margin 20
+# The design's slew limit (ps), which the ECO also applies to the partitions'
+# input pins (their views carry none)
+set eco_max_transition 320
+# With the clock nets kept as routed, the margin covers the difference
+# between the flow's extraction and sign-off's (4 ps on a scan input) and
+# the signal nets routed again; at 20 ps, 2,327 hold cells went in and some
+# took setup from the stream port
+set eco_hold_margin 10
+set eco_keep_clock_wires 1
+# Hold cells may not take a path's setup slack (ps) below this
+set eco_hold_setup_margin 15
+# A clock leaf whose register pins spread over more than this (um, x plus y)
+# is split in two
+set eco_clock_leaf_span 80
+# A partition output whose loads lie further than this (um) from its pin gets
+# a buffer beside the pin
+set eco_block_output_reach 90
+set eco_block_output_buffer BUFx6f_ASAP7_75t_R
 # Clock ports whose nets get a tree here if one still drives more register
 # clock pins than a cluster
 set eco_clock_ports {tck}
