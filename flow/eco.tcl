@@ -91,6 +91,126 @@ if {[info exists eco_clock_ports]} {
   global_connect
 }
 
+# Clock balance on the routed tree
+# The tree stage balances on placement estimates. Routed and extracted, the
+# trunk build's spine leaves (the buffers and clock gates that drive
+# registers) came out between 506 and 604 ps at SS, and the spine registers
+# facing a partition lay -55.8 to +38.1 ps from that partition's pin plus its
+# insertion (limit 25 ps), while the registers of one leaf stayed within
+# 20 ps of each other. So each leaf is measured here, on the extracted
+# parasitics, against its column's target: the mean arrival at the column's
+# partition clock pins plus the partition's insertion (the midpoint of its
+# slow view's clock tree paths, as in the tree stage). An early leaf gets
+# delay cells ahead of its input, one for each step of delay it lacks; a
+# late leaf that hangs on a buffer of a cluster tree moves to that buffer's
+# input net when that brings it nearer the target.
+if {[info exists eco_clock_balance_tolerance]} {
+  set block [ord::get_db_block]
+  set view [read [set handle [open [dict get $timing_views SS]]]][close $handle]
+  set paths {}
+  foreach kind {min max} {
+    set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+    if {![regexp [string map [list KIND $kind] $pattern] $view -> value]} {
+      error "no $kind clock tree path in the partition's slow view"
+    }
+    lappend paths $value
+  }
+  set insertion [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  # Arrivals are read without the SDC's derates, as the partition's insertion
+  # is, and every one before the first edit
+  foreach kind {-early -late} {
+    set_timing_derate $kind -cell_delay 1.0
+    set_timing_derate $kind -net_delay 1.0
+  }
+  set columns [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [get_pins [$inst getName]/clk]
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    dict lappend columns $x [get_property $pin arrival_max_rise]
+  }
+  if {[dict size $columns] == 0} {
+    error "clock balance: no partition clock pins"
+  }
+  set leaves [dict create]
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq {}} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend leaves [$driver getName] [list [get_property $pin arrival_max_rise] $x]
+  }
+  set derates 0
+  foreach line [split [read [set handle [open $sdc_file]]] "\n"][close $handle] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+      eval $line
+      incr derates
+    }
+  }
+  if {$derates == 0} {
+    error "clock balance: no set_timing_derate in $sdc_file to restore"
+  }
+  set leaf_delays 0
+  set leaf_moves 0
+  set offsets_before {}
+  dict for {name sinks} $leaves {
+    set driver [$block findInst $name]
+    if {[$driver isDoNotTouch]} continue
+    set arrivals [lmap sink $sinks {lindex $sink 0}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set column {}
+    dict for {column_x pins} $columns {
+      if {$column eq {} || abs($column_x - $x) < $column_distance} {
+        set column $pins
+        set column_distance [expr {abs($column_x - $x)}]
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$column] / double([llength $column]) + $insertion}]
+    set offset [expr {$mean - $target}]
+    lappend offsets_before $offset
+    set gate [string match ICG* [[$driver getMaster] getName]]
+    set input [expr {$gate ? "CLK" : "A"}]
+    lassign [$driver getLocation] lx ly
+    set location [list [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly]]
+    if {$offset < -$eco_clock_balance_tolerance} {
+      set cells [expr {int(round(-$offset / $eco_clock_delay_step))}]
+      for {set cell 0} {$cell < $cells} {incr cell} {
+        insert_buffer -load_pins [get_pins $name/$input] -buffer_cell $eco_clock_delay_cell -location $location \
+          -buffer_name clkdly_eco_$leaf_delays -net_name clkdly_eco_net_$leaf_delays
+        incr leaf_delays
+      }
+    } elseif {$offset > $eco_clock_balance_tolerance && !$gate} {
+      set input_iterm [$driver findITerm A]
+      set parent {}
+      foreach other [[$input_iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set parent [$other getInst]
+        }
+      }
+      if {$parent eq {} || [$parent isDoNotTouch] || [$parent findITerm A] eq "NULL"} continue
+      set parent_name [$parent getName]
+      set gain [expr {[get_property [get_pins $parent_name/Y] arrival_max_rise] - [get_property [get_pins $parent_name/A] arrival_max_rise]}]
+      if {abs($offset - $gain) >= abs($offset)} continue
+      set grandparent_net [[$parent findITerm A] getNet]
+      $input_iterm disconnect
+      $input_iterm connect $grandparent_net
+      incr leaf_moves
+    }
+  }
+  puts [format "ECO: clock balance, %d leaves from %.1f to %.1f ps off their column's target (insertion %.1f ps), %d delay cells, %d leaves moved up a level" \
+    [llength $offsets_before] [tcl::mathfunc::min {*}$offsets_before] [tcl::mathfunc::max {*}$offsets_before] $insertion $leaf_delays $leaf_moves]
+  global_connect
+}
+
 # Clock leaves that reach too far
 # Along the spine the registers are dense, and the tree builder's clusters of
 # 20 clock pins spread over up to 121 um (x plus y), which gave 75.3 ps of

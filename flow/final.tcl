@@ -2,7 +2,8 @@
 source [file join [file dirname [info script]] config.tcl]
 
 suppress_message STA 1212
-read_db $build_dir/5_3_eco.odb
+# A level may end its ECO with a stage of last fixes (eco_post.tcl)
+read_db $build_dir/[expr {[info exists final_input] ? $final_input : "5_3_eco"}].odb
 read_corner_libs {SS FF} $timing_views
 read_level_sdc 1
 

@@ -68,6 +68,7 @@ $(eval $(call stamp,bsi_top-cts,$(call stage_inputs,bsi_top,Clock tree,cts.tcl c
 $(eval $(call stamp,bsi_top-grt,$(call stage_inputs,bsi_top,Routing,grt.tcl)))
 $(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
 $(eval $(call stamp,bsi_top-eco,$(call stage_inputs,bsi_top,ECO,eco.tcl extract.tcl)))
+$(eval $(call stamp,bsi_top-post,$(call stage_inputs,bsi_top,Last fixes,eco_post.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Fill,final.tcl)))
 $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 
@@ -188,7 +189,10 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb $(STAMPS)/bsi_top-drt
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-eco
 	$(call run_openroad,bsi_top,$(TOP)/eco,eco.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
+$(TOP)/5_4_post.odb: $(TOP)/5_3_eco.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-post
+	$(call run_openroad,bsi_top,$(TOP)/post,eco_post.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_4_post.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
 	$(call run_openroad,bsi_top,$(TOP)/final,final.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_top-gds

@@ -154,6 +154,12 @@ set eco_hold_margin 10
 set eco_keep_clock_wires 1
 # Hold cells may not take a path's setup slack (ps) below this
 set eco_hold_setup_margin 15
+# Clock balance on the extracted tree: a leaf more than the tolerance (ps)
+# early or late against its column's target is moved; the delay cell gave
+# 22.4 to 25.6 ps a stage at SS in the tree stage's chains
+set eco_clock_balance_tolerance 10
+set eco_clock_delay_cell BUFx4_ASAP7_75t_L
+set eco_clock_delay_step 23
 # A clock leaf whose register pins spread over more than this (um, x plus y)
 # is split in two
 set eco_clock_leaf_span 80
@@ -174,7 +180,15 @@ set eco_hold_cell_setup_room 65
 # Every net is routed again after the repair (see eco.tcl)
 set eco_route_all 1
 
+# Last fixes
+# Setup by sizing and hold cells on the ECO stage's extracted result, with
+# margins (ps) for sign-off's own extraction, which read a scan input's hold
+# 4 ps and a halo output 13 ps worse than the flow's
+set post_setup_margin 15
+set post_hold_margin 8
+
 # Fill
+set final_input 5_4_post
 # Cells of each threshold, since the placer keeps implants apart
 set fill_cells {}
 foreach vt {L R SL} {
