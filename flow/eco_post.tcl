@@ -1,4 +1,4 @@
-# Last timing fixes on the ECO stage's routed database, on its own extraction
+# Last slew and timing fixes on the ECO stage's routed database, on its own extraction
 #
 # The ECO stage repairs on the routed database's parasitics, but the nets
 # that it creates or changes (clock delay cells, split leaves, slew buffers)
@@ -6,8 +6,8 @@
 # On the trunk build that left hold at -23.9 ps (FF) on scan hops behind
 # rebalanced clock leaves and setup at -23.8 ps (SS) on a stream net's slew
 # buffers, where the ECO stage had read +10.0 and +15.7 ps. This stage
-# extracts the routed result, repairs with sizing and hold cells only, and
-# routes again only the nets whose pins changed.
+# extracts the routed result, repairs slew, then setup by sizing and hold
+# with hold cells, and routes again only the nets whose pins changed.
 source [file join [file dirname [info script]] config.tcl]
 
 suppress_message STA 1212
@@ -46,7 +46,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 global_route -start_incremental
 
-# Setup by sizing and pin swaps only, so that no net is split
+# Slew on the extracted result, with the design's limit on the partitions'
+# input pins as in the ECO stage. The ECO's buffers beside partition outputs
+# drove wires of 162 and 170 um that it read without wire, and sign-off then
+# read 404 ps of slew at their far ends (limit 320 ps).
+if {[info exists eco_max_transition]} {
+  set_max_transition $eco_max_transition [current_design]
+}
+repair_design -slew_margin $post_slew_margin -cap_margin $post_slew_margin -max_wire_length $post_max_wire_length
+
+# Setup by sizing and pin swaps only
 repair_timing -setup -setup_margin $post_setup_margin -sequence "sizeup,swap"
 
 # Hold cells ahead of the pins that need them; a hold cell's own net is a few

@@ -23,3 +23,6 @@ trunk-B2,bsi_top,ECO after detailed route,17.5,0.0,6.0,0,0 (router),4098.8,26687
 trunk-B2,bsi_top,final,21.9,0.0,-9.3,0,0 (router),4098.8,26687,bea2c3a,flow's final extraction; sign-off stopped before drc (runs/top_signoff.rst)
 trunk-C,bsi_top,ECO after detailed route,2.3,0.0,20.0,0,0 (router),4454.5,30165,3b8d9f9,hold margin 20 ps put 2327 hold buffers in; tck clusters; new nets on wire loads
 trunk-C,bsi_top,final,-69.8,-1699.3,11.8,0,0 (router),4454.5,30165,3b8d9f9,flow's final extraction; hold buffers on stream_valid's fan-out to the intake buffer's enables cost the setup
+trunk-D,bsi_top,ECO after detailed route,15.7,0.0,10.0,0,0 (router),4201.7,27617,2d61b81,clock balance (285 delay cells) and leaf splits; new nets read without wire; flow's extraction after it -23.8 setup and -23.9 hold
+trunk-D,bsi_top,last fixes,19.0,0.0,6.6,0,0 (router),4214.1,27734,2d61b81,sizing and 13 hold buffers on the extracted ECO result; 236 nets routed again; sign-off setup +19.0 and hold +5.0; 4 slew pins open
+trunk-E,bsi_top,last fixes,20.5,0.0,8.0,0,0 (router),4215.4,27749,after 2d61b81,slew repair added to the stage (10 buffers); flow STA lists no pin over 320 ps; no sign-off run

@@ -1,6 +1,57 @@
 Top sign-off
 ============
 
+Run on the build with the clock balance and the stage of last fixes
+--------------------------------------------------------------------
+
+Run: ``signoff run signoff/bsi_top.toml -j 8`` (signoff 1.6d) on the top built from the routed
+database of the trunk build (5_2_route of the flow at 3b8d9f9) by the ECO stage, the stage of last
+fixes and fill of commit 2d61b81, with the hand-off views rebuilt from it first (``make
+handoff-views``). A second run, ``signoff run signoff/bsi_top.toml -j 6 --only drc --seed 2``, drew
+other windows of the die. The run was not made with ``--record``, so the ``record`` check compares
+with the figures of the earlier run.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bsi_top (not signed off): 27 passed; failed: slack, clocks, record; open: electrical
+     fail pending/setup/*: nothing fails under the pending row bsi_top:slack:setup/*: remove the row
+     fail pending/slew/*: nothing fails under the pending row bsi_top:clocks:slew/*: remove the row
+     fail slew/func/SS: 4 pins over; worst place7993/A 0.4041 ns (at most 0.32), place7975/A 0.3565 ns
+     fail cell_area_um2: 4131.7, recorded as 4372.1 (within 87.4)
+     fail setup_slack_ns: 0.019029, recorded as -0.053471 (within 0.0188)
+   PASS  drc          3 of 3 items passed, 2653 s
+   (seed 2) PASS  drc  3 of 3 items passed, 3044 s
+
+Setup (+19.0 ps at SS, was -53.5 ps) and hold (+5.0 ps, was +4.4 ps) pass, and the clock slew
+at TT passes (the 75.3 ps pins are on split leaves now); power reads 87.44 mW (estimate). What
+fails besides the two pending rows that it asks to remove and the record of the earlier figures is
+the slew on four pins: two nets from partition 7's ``det_data`` outputs, where the ECO put a
+``BUFx6f`` beside the pin that then drives 162 and 170 um of wire (404 and 357 ps at the far end),
+and an ``INVx1`` in the merger that drives 80 um. The ECO read those new nets without wire.
+
+What the ECO stage did on this build (``build/bsi_top/eco.log``):
+
+.. code-block:: text
+
+   ECO: clock balance, 395 leaves from -47.5 to 39.3 ps off their column's target (insertion 271.6 ps), 285 delay cells, 7 leaves moved up a level
+   ECO: 9 clock leaves split
+   ECO: 139 partition outputs over 90 um get a buffer beside the pin
+   [INFO RSZ-0038] Inserted 217 buffers in 108 nets.
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   ECO: 26015 nets to route again
+
+The ECO's own figures were setup +15.7 ps and hold +10.0 ps; the flow's extraction of its routed
+result read -23.8 ps and -23.9 ps (scan hops behind rebalanced leaves, and a stream net's slew
+buffers), because its new nets had no parasitics during the repair (EST-0027). The stage of last
+fixes (``flow/eco_post.tcl``) extracted that result, resized 24 cells, put in 13 hold buffers and
+routed 236 nets again: setup +19.0 ps and hold +6.6 ps in the flow's final report, +19.0 ps and
++5.0 ps at sign-off.
+
+After this run the stage of last fixes got a slew repair on the extracted result (14 slew
+violations, 10 buffers). That build went through GDS (flow final: setup +20.5 ps, hold +8.0 ps,
+263 nets routed again, 0 router violations), and the flow's STA with the extraction of that build
+lists no cell or partition pin over 320 ps at SS. It has not had a sign-off run.
+
 Run on the trunk build with the ECO fixes
 -----------------------------------------
 

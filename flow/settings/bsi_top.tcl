@@ -186,6 +186,9 @@ set eco_route_all 1
 # 4 ps and a halo output 13 ps worse than the flow's
 set post_setup_margin 15
 set post_hold_margin 8
+# Slew and capacitance repair margin (%) and longest wire (um)
+set post_slew_margin 10
+set post_max_wire_length 200
 
 # Fill
 set final_input 5_4_post

@@ -3,15 +3,17 @@
 Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.0625 GHz
 (941.18 ps). The top level `bsi_top` holds eight copies of one hardened partition
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
-own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The partition is signed off (SIGNOFF PASS, release run included); the top is not.** The top's last sign-off run fails on setup at the west stream port, a few slew pins and clock slew on seven pins, and its own checks on flat timing and clock balance fail; every open item is in `signoff/pending` and below. Release 1.0 is not cut, since the top is not signed off.
+own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The partition is signed off (SIGNOFF PASS, release run included); the top is not.** The top's last sign-off run (build of commit 2d61b81) passes setup, hold, clock slew, drc at two window draws and 27 checks in all, and fails on slew at four data pins (plus two pending rows it asks to remove and the record of older figures); the own checks were not run on that build; every open item is in `signoff/pending` and below. Release 1.0 is not cut, since the top is not signed off.
 
 ![routed top: partitions, spine and channels, with the clock trunk highlighted](runs/bsi_top_routed.png)
 
 ## Targets and results
 
-The top's figures come from the build that the flow of commit 3b8d9f9 made (flow, RTL and
-constraints are unchanged up to the commit that carries this README) and from its sign-off run
-"trunk build with the ECO fixes" (`runs/top_signoff.rst`), the flow's own stage reports and the
+The top's sign-off figures come from the build that the ECO stage, stage of last fixes and fill of
+commit 2d61b81 made on the routed database of the flow at 3b8d9f9, and from its sign-off run "build
+with the clock balance and the stage of last fixes" (`runs/top_signoff.rst`). The commit that
+carries this README adds a slew repair to the stage of last fixes, which was built through GDS
+but not signed off. Own-check figures are from the earlier build of 3b8d9f9, the flow's own stage reports and the
 project's own checks (`runs/own_checks.rst`). The partition's come from its sign-off and release
 runs of today on its databases, kept through script changes that do nothing at that level
 (`runs/partition_signoff.rst`). Figures that rest
@@ -30,14 +32,14 @@ on the typical-only bank model or on the bank power figure are estimates.
 | Partition timing | met at sign-off | setup +10.2 ps (SS), hold +4.4 ps (FF) | partition sign-off run |
 | Partition power, IR (estimates) | IR within its share | 9.44 mW, 0.53% | partition sign-off run |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release run **SIGNOFF PASS**, 29 | `runs/partition_signoff.rst` |
-| Top timing | met at sign-off | setup -53.5 ps (SS, 40 endpoints at the stream port), hold met at FF | top sign-off run |
+| Top timing | met at sign-off | setup +19.0 ps (SS), hold +5.0 ps | top sign-off run (2d61b81 build) |
 | Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 255.3 to 270.5 ps routed (15.1 ps spread); 335.5 to 337.3 ps estimated at the tree stage | `make check-clocks`, tree stage log (`runs/top_clock.rst`) |
-| Clock slew and port skew | 60 ps at TT, skew at port registers within the budget | 75.3 ps on 7 of 6,011 clock pins; port skew passes | top sign-off run |
-| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 1.052%, sum with the partition 1.578% (1.973% at 1.25 times); block power 86.97 mW | top sign-off run, `make check-ir` |
-| Top DRC | no class beyond a stock block's | passes (468 of 2,340 windows, the tool's default draw; no other `--seed` run yet) | top sign-off run |
+| Clock slew and port skew | 60 ps at TT, skew at port registers within the budget | passes; port skew passes | top sign-off run (2d61b81 build) |
+| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 1.052%, sum with the partition 1.578% (1.973% at 1.25 times); block power 86.97 mW | top sign-off run and `make check-ir` on the 3b8d9f9 build; power reads 87.44 mW on the 2d61b81 build |
+| Top DRC | no class beyond a stock block's | passes on the default draw and on `--seed 2` (468 of 2,340 windows each) | top sign-off run and drc run (2d61b81 build) |
 | SLVT share | at most 28% | 0.13% partition, 0.75% top | `make check-slvt` |
 | Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the routed top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass; with the pending rows cleared as the run asks, what fails is setup, clock slew and data slew, all in `signoff/pending` | `runs/top_signoff.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; what fails is slew on 4 data pins (in `signoff/pending`), two pending rows that now pass and the record of older figures | `runs/top_signoff.rst` (2d61b81 build) |
 
 ## Closed and open
 
@@ -62,20 +64,18 @@ cost one cycle on each east port and no throughput, and their review is in `doc/
 (T1 to T7).
 
 Open, with their figures in `signoff/pending`:
-- Top setup misses by 53.5 ps at SS on 40 paths from `stream_valid` into the intake buffer's write
-  enables. The ECO's hold margin of 20 ps (raised from 6 ps for one scan hop between spine columns)
-  put hold cells on that fan-out, whose minimum input delay is 0. With 6 ps the same build met
-  setup and missed hold by 9.3 ps on 7 endpoints. The fix that costs no cycle is review case T6:
-  write the buffer whenever `stream_ready` is high, so that `stream_valid` drives only the
-  pointers.
-- Four data pins over the 320 ps slew limit at SS (one at TT) after the ECO's slew repair, and
-  clock slew of 75.3 ps at TT on seven register clock pins.
-- Own checks (`runs/own_checks.rst`): flat timing fails at SS on the same stream paths and on 31
-  partition input pins over their slew limit, which the partition views do not carry, so sign-off
-  does not see them; the top's clock balance reads a spread of 94.7 ps at SS among the spine
-  registers against the plan's 25 ps, while the partition pins agree within 15.1 ps. SLVT,
-  utilization and the IR sum pass.
-- DRC was run with the default window draw only; the second `--seed` run that was planned is not done.
+- Four data pins over the 320 ps slew limit at SS on the 2d61b81 build: two partition-7 output nets
+  whose ECO buffers drive 162 and 170 um of wire, and one weak inverter in the merger; the ECO read
+  these new nets without wire. The commit of this README repairs slew in the stage of last fixes on
+  the extracted result, and the flow's STA then lists no pin over the limit, but that build has no
+  sign-off run yet.
+- Own checks (`runs/own_checks.rst`) were last run on the 3b8d9f9 build, where flat timing failed
+  at SS and the clock balance read a spread of 94.7 ps. The ECO now balances each clock leaf on the
+  extracted tree (395 leaves were -47.5 to +39.3 ps off target); its effect on the balance check
+  has not been measured.
+- The record check needs a sign-off run with `--record` on the build that is finally signed off.
+- Review case T6 (stream_valid into the intake buffer's write enables) is no longer failing at
+  sign-off; the RTL change it names was not made.
 
 ## Hand-off views
 
