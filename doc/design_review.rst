@@ -39,10 +39,10 @@ First review
      - high
      - Each landing is a set of 2 um M9 fingers tied to 2 um M8 straps by via arrays. The fingers
        inside the footprints are the top's only supply pins.
-     - ``bsi_top`` sign-off drc and ir on the trunk build of commit 3b8d9f9
-       (``runs/top_signoff.rst``): drc passes, with the spine's M5-to-M8 stacks one column of cuts;
-       ir gives 1.052% at the top and 1.578% summed with the partition (estimates, ``make
-       check-ir``)
+     - ``bsi_top`` sign-off drc and ir on the trunk build of commit 3b8d9f9 and on the signed-off
+       build of commit 988a09e (``runs/top_signoff.rst``): drc passes, with the spine's M5-to-M8
+       stacks one column of cuts; ir gives 1.064% at the top and 1.590% summed with the partition
+       on the signed-off build (estimates, ``make check-ir``)
    * - A1
      - R = 1, noise only, scale 2.0: about 580 detections a dwell exceed the 519 records that the
        output carries in 520 cycles.

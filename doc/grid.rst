@@ -128,7 +128,8 @@ height of an M8 strap leaves M6 landings taller than the 0.64 um that M6 allows 
 than 0.045 um, which is what the top's first full sign-off run found (768 M6 width and 59,893 V6
 spacing markers). The settings ``m5_m8_cut_pitch`` (0.078 um) and ``m5_m8_max_rows`` (6) in
 ``flow/settings/bsi_top.tcl`` now give a column of six cuts with 0.444 um landings, as read from the
-power grid stage of the rebuild. Sign-off's drc passes on the top built with this stack (trunk build of commit 3b8d9f9).
+power grid stage of the rebuild. Sign-off's drc passes on the top built with this stack (trunk build of commit 3b8d9f9, and the
+signed-off build of commit 988a09e).
 
 IR drop
 -------
@@ -146,8 +147,8 @@ figure: the bank's typical-only Liberty view, gated by access, plus 0.14 mW for 
 pin strap as an ideal source over its whole length, so the drop along an M7 strap between two joins
 to M8 (at most 10 um apart) is not in the partition's figure.
 
-The rows below give each figure with the run that made it. The rows for the top will change when
-the top now being rebuilt has been signed off.
+The rows below give each figure with the run that made it. The top's rows come from the
+signed-off build of commit 988a09e.
 
 .. list-table:: IR drop at the workload's power, typical corner, 0.7 V (estimates)
    :header-rows: 1
@@ -169,13 +170,13 @@ the top now being rebuilt has been signed off.
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Worse rail
      - Top drop
-     - 1.052% (7.36 mV)
+     - 1.064% (7.45 mV) on VSS; VDD 0.781% (5.47 mV)
      - 1.8%
-     - Top sign-off on the trunk build of commit 3b8d9f9 (``runs/top_signoff.rst``), workload power
-       86.97 mW for the whole block with each partition at its own 9.445 mW
+     - Top sign-off on the build of commit 988a09e (``runs/top_signoff.rst``), workload power
+       87.44 mW for the whole block with each partition at its own 9.445 mW
    * - Worse rail
      - Sum of both levels
-     - 1.578% (11.05 mV), 1.973% at 1.25 times the workload's power
+     - 1.590% (11.13 mV), 1.988% at 1.25 times the workload's power
      - 2.4% (3% at 1.25 times)
      - ``make check-ir`` on both sign-off folders (``runs/own_checks.rst``)
 

@@ -6,11 +6,9 @@ The chip holds two instances of ``bsi_top``, one for each antenna panel. Each is
 and its own test port. The functional ports of the two instances are independent, and what the
 instances may share is described at the end.
 
-The block is not signed off. The figures here come from the top that was routed at commit 89fb798
-for its first full sign-off run (``runs/top_signoff.rst``), whose floorplan and pins are also those
-of the build now in progress, and from the signed-off partition (``runs/partition_signoff.rst``).
-Where a figure will change with the top now being rebuilt, its table row names the run it came
-from.
+Both levels are signed off. The figures here come from the top that the flow of commit 988a09e
+built, whose sign-off run passes (``runs/top_signoff.rst``), and from the signed-off partition
+(``runs/partition_signoff.rst``). Each table names the run that its figures come from.
 
 Outline and orientation
 -----------------------
@@ -35,8 +33,8 @@ Every signal pin is a 0.024 by 0.24 um shape on the outline, on M4 on the west a
 on M5 on the south edge. The north edge has no pins. Positions are pin centres along the edge, and
 bits of a bus follow their index upward in y or eastward in x.
 
-.. list-table:: Pin positions (floorplan of the top, the same in the final database of commit
-   89fb798 and in the power grid stage of the build in progress)
+.. list-table:: Pin positions (floorplan of the top; ``views/bsi_top.lef`` gives every pin's shape
+   in the final database of the build of commit 988a09e)
    :header-rows: 1
 
    * - Edge, layer
@@ -83,10 +81,7 @@ bring the chip's registers on these ports to the same arrival. The block's const
 of setup and 8 ps of hold uncertainty on ``clk`` and ``tck``, which must cover the chip's jitter and
 any error in that balance.
 
-The top's clock tree is being redesigned now, so every figure in the next table will be replaced
-by those of the new build.
-
-.. list-table:: Clock arrival in the top routed at commit 89fb798 (ps)
+.. list-table:: Clock arrival in the signed-off top, build of commit 988a09e (ps)
    :header-rows: 1
 
    * - Figure
@@ -94,37 +89,37 @@ by those of the new build.
      - TT
      - FF
      - Run
-   * - ``clk`` insertion delay, mean arrival at the top's registers
-     - 663.4
-     - 505.8
-     - 418.2
-     - Top's first full sign-off run, ``runs/top_signoff.rst``
-   * - ``clk`` latency range of the top's 5,701 registers
-     - 616.2 to 726.3
+   * - ``clk`` insertion delay, mean arrival at the top's port registers
+     - 521.4
+     - 402.1
+     - 335.0
+     - Top sign-off run (``clock_arrival_clk``), ``runs/top_signoff.rst``
+   * - ``clk`` latency range of the top's 5,917 registers
+     - 468.9 to 593.3
      - Not measured
-     - 388.4 to 480.3
-     - ``make check-clocks`` on the final databases, ``runs/own_checks.rst``
+     - 294.4 to 406.0
+     - ``make check-clocks-top`` on the same build, ``runs/own_checks.rst``
    * - ``clk`` arrival at the eight partition pins
-     - 255.3 to 270.5
+     - 249.1 to 272.5
      - Not measured
-     - 176.4 to 190.4
-     - ``make check-clocks`` on the trunk build of commit 3b8d9f9 (``runs/own_checks.rst``); the
-       first full run had 413.5 to 460.9 at SS
+     - 171.3 to 192.0
+     - Same
    * - Mean ``clk`` latency inside a partition, added to its pin arrival
      - 290.8
      - 213.3
      - 170.4
      - Partition sign-off, ``runs/partition_signoff.rst``
-   * - ``tck`` insertion delay, mean arrival at the TAP's registers
-     - 139.1
-     - 107.4
-     - 91.2
-     - Top's first full sign-off run, ``runs/top_signoff.rst``
+   * - ``tck`` insertion delay, mean arrival at the TAP's port registers
+     - 124.5
+     - 96.6
+     - 82.5
+     - Top sign-off run (``clock_arrival_tck``)
 
-The other rows come from the first full run. On the trunk build of commit 3b8d9f9 the port skew
-passes at sign-off, the partition pins agree within 15.1 ps at SS, and the spine registers still
-spread over 94.7 ps about the partitions they face, against the 25 ps of the timing chapter, which
-is among the open items below.
+At sign-off the port skew of ``clk`` is 17.0 ps at SS (limit 47.1 ps) and the clock slew 54.9 ps at
+TT (limit 60 ps). The Liberty models in ``views/`` carry the insertion at the clock pin for each
+corner. The spine registers that face a partition lie -24.6 to +58.0 ps from that partition's pin
+plus its insertion at SS, against the 25 ps of the timing chapter, which is among the open items
+below.
 
 Port budgets
 ------------
@@ -175,8 +170,9 @@ the timing chapter (``doc/timing.rst``).
      - Synchronized inside
 
 ``tdo`` changes on the falling edge of ``tck`` and is meant to be sampled on the next rising edge.
-With the top routed at commit 89fb798 the block misses its own side of these budgets by 34.5 ps at
-SS on ``beam_ready``, so the budgets are the contract and that build does not yet meet it.
+The signed-off build meets its own side of these budgets at every corner: at SS every setup path,
+those from the input ports included, has at least +20.5 ps, and the output ports +87.2 ps
+(``beam_id[1]``), at sign-off.
 
 Resets
 ------
@@ -220,14 +216,14 @@ chip's own supply network is not part of it.
      - 9.44 mW
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Power of the block
-     - Not yet measured
-     - Top sign-off. The first full run gave no figure (``runs/top_signoff.rst``)
+     - 87.44 mW
+     - Top sign-off on the build of commit 988a09e (``runs/top_signoff.rst``)
    * - IR drop of a partition, VDD and VSS
      - 0.42%, 0.53%
      - Partition sign-off, ``runs/partition_signoff.rst``
-   * - IR drop of the top, and of both levels together
-     - Not yet measured
-     - Top sign-off and ``make check-ir`` (``runs/own_checks.rst``)
+   * - IR drop of the top, VDD and VSS, and of both levels together on the worse rail
+     - 0.781%, 1.064%; 1.590% together (1.988% at 1.25 times the power)
+     - Top sign-off on the same build and ``make check-ir`` (``runs/own_checks.rst``)
 
 These figures rest on the bank power figure (3 mW for each bank accessed every cycle, prorated by
 access rate) and the bank's typical-only model, so they are estimates.
@@ -274,8 +270,10 @@ driving ``scan_in[k]`` of the second. Joined, there are 68 chains of at most 2 �
 Open items
 ----------
 
-The block is not signed off. The items below are open at the time of writing, with the run that
-measured each one. ``signoff/pending`` keeps the current list.
+Both levels are signed off: the partition at its own sign-off and release runs, and the top at the
+sign-off run of the build of commit 988a09e (``runs/top_signoff.rst``). The items below are the
+project's own checks that still miss on that build. ``signoff/pending`` and the README keep the
+current list.
 
 .. list-table::
    :header-rows: 1
@@ -283,37 +281,12 @@ measured each one. ``signoff/pending`` keeps the current list.
    * - Item
      - Figure
      - Run
-   * - Final-netlist simulations, equivalence, power and IR of the top
-     - Failed on two merger registers moved onto a gated clock by the tree stage. The fix is
-       committed and the top is being rebuilt with it
-     - Top's first full sign-off run, ``runs/top_signoff.rst``
-   * - Top setup at SS
-     - −34.5 ps on 41 endpoints, led by ``beam_ready``
-     - Same
-   * - Top hold at FF
-     - −13.8 ps on 6 endpoints inside the scheduler
-     - Same
-   * - Port skew and clock slew
-     - 54.5 ps against 47.1 ps at SS, 204 ps against 60 ps at TT
-     - Same
-   * - Data slew
-     - 19 pins over 320 ps at SS
-     - Same
-   * - DRC in the spine's M5 to M8 via stacks
-     - 768 M6 width and 59,893 V6 spacing markers. The stacks are now one column of six cuts,
-       and drc has not yet run on them
-     - Same, and ``doc/grid.rst``
-   * - BIST through the top's synthesized netlist
-     - The ``stuck`` run reads no fail flag for its stuck bank
-     - Same
-   * - IR drop of the top and of both levels
-     - Not yet measured
-     - Top sign-off and ``make check-ir``
-   * - Clock balance and flat timing across the hierarchy
-     - Partitions and spine registers spread over 135.5 ps against 25 ps, flat setup −343.9 ps at
-       SS (not taken as the top's timing) and flat hold −13.8 ps at FF
-     - ``make own-checks``, ``runs/own_checks.rst``
-   * - Abstract LEF and Liberty model of ``bsi_top``
-     - Not built by the flow at this commit, so the pins, clock figures and budgets above are the
-       integration data for now
-     -
+   * - Flat timing across the hierarchy at SS
+     - Setup -19.2 ps on three partition inputs that the views time at +26 to +56 ps
+       (``in_valid`` of partition 4, ``rst_n`` of partitions 7 and 0), because the partitions'
+       input hold cells slow down under the top's slow edges; FF passes
+     - ``make flat-timing``, ``runs/own_checks.rst``
+   * - Clock balance between the partitions and the spine registers that face them
+     - Spine registers -24.6 to +58.0 ps from their partition at SS (limit 25 ps), all of them and
+       the partitions spread over 90.4 ps (limit 25 ps)
+     - ``make check-clocks-top``, ``runs/own_checks.rst``

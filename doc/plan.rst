@@ -663,6 +663,15 @@ longer ones add wire delay, so we found no split below about 330 ps. The total i
 register sees, about 610 ps at SS, is set by this trunk plus the partition's own tree. The measured
 figures of each build are in the clock tree stage's log and in ``runs/``.
 
+Placement's wire estimate leaves the routed tree off its targets, so the ECO stage balances it again
+on the routed database's extracted parasitics. Each clock leaf (a buffer or gate that drives
+registers) is measured against its column's partition pins plus the partition's insertion; an early
+leaf gets ``BUFx4`` delay cells ahead of its input, one for each 23 ps that it lacks, and a late leaf
+moves to its parent's input net where that brings it nearer. Leaves spread over more than 80 um are
+split in two. On the signed-off build the means of the spine registers that face each partition
+lie within 7 ps of it at SS, and their spread, the pins' spread and the registers' offsets from
+their partition are in ``runs/top_clock.rst`` and ``runs/own_checks.rst``.
+
 Port budgets count from the mean clock arrival at the registers, as the timing chapter sets them, so
 the east and west port registers pay only for their spread about that mean, not for the insertion.
 

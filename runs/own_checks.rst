@@ -100,8 +100,105 @@ timing ends at a view pin that carries no slew limit and whose setup and hold va
 on slew, and the partition's timing ends at its own port budget. The top's pins on the same nets
 are left to the top's sign-off.
 
+Signed-off build (988a09e)
+--------------------------
+
+Run on the top that the flow of commit 988a09e built (the build that ``signoff run`` passes,
+``runs/top_signoff.rst``), with the netlist and SPEF of that sign-off run and those of the
+signed-off partition. ``make check-slvt check-utilization check-ir flat-timing`` ran with their
+defaults, and ``make check-clocks-top`` with ``CLOCKS_TOP_DATABASE=build/bsi_top/6_final.odb`` and
+``CLOCKS_TOP_SPEF=build/signoff/bsi_top/parasitics/%.spef``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Result
+   * - ``flat-timing``, setup
+     - -19.2 ps (TNS -65.1 ps; spine -19.2, halo +195.9)
+     - +175.6 ps (spine +370.4, halo +558.3)
+     - fail at SS
+   * - ``flat-timing``, hold
+     - +13.7 ps (spine +44.1, halo +137.5, inside +13.7)
+     - +3.5 ps (spine +3.5, halo +59.5, inside +4.6)
+     - pass
+   * - ``flat-timing``, partition pins over their slew or load limit
+     - none
+     - none
+     - pass
+   * - ``check-clocks-top``, partition pins
+     - 249.1 to 272.5 ps (23.4 ps spread)
+     - 171.3 to 192.0 ps (20.7 ps)
+     - within 25 ps
+   * - ``check-clocks-top``, spine registers against their partition
+     - -24.6 to +58.0 ps; means per partition -0.6 to +6.5 ps
+     - -20.7 to +59.2 ps; means -0.2 to +8.4 ps
+     - fail
+   * - ``check-clocks-top``, partitions and spine registers together
+     - 90.4 ps
+     - 85.9 ps
+     - fail
+   * - ``check-ir``
+     - partition 0.526%, top 1.064%, sum 1.590% (1.988% at 1.25 times), estimates
+     -
+     - pass
+   * - ``check-slvt``
+     - 0.13% partition, 0.86% top (214 of 24,923 cells)
+     -
+     - pass
+   * - ``check-utilization``
+     - 60.39%, aspect 1.9917
+     -
+     - pass
+
+Flat setup at SS misses on three endpoints, all partition inputs that the views time with room:
+``g_port[4].u_port.in_valid`` into partition 4's input FIFO (-19.2 ps flat, +56.3 ps at the top
+with the views), and the reset pipe ``g_port[0].u_port.rst_n`` into partitions 7 and 0 (-18.4 and
+-12.9 ps flat, +26.4 and +29.9 ps with the views). The top's wire reaches these pins with slow
+edges (189 ps at ``u_partition_4/in_valid``, 97 and 93 ps at the two ``rst_n`` pins), and the
+partitions' input hold cells (``HB4xp67``) are slower under them than the views allow: the
+partition's views give each input one setup figure, worked out with a ``BUFx4`` beside the pin (the
+partition's port budget), whatever edge then arrives. The difference is about 75 ps at 189 ps of
+slew and 45 ps at 97 ps. Of the 2,232 partition input pins, 283 see more than 150 ps at SS, but
+only 77 of those slower than 60 ps have less than 150 ps of slack at the top.
+
+The two reset paths are long because they start from one register. ``bsi_spine_port`` registers the
+partition's reset (``rst_n_q <= partition_run``) in each of the eight ports, and the eight registers
+have the same input, so synthesis merged them into ``g_port[0].u_port.rst_n``, which the placer put
+at (561.3, 121.5) um, about 440 um east of the ``rst_n`` pins of partitions 0 and 7 (x = 120.2 and
+111.7 um); six repeaters take 500 ps to get there. The spine pipes already keep their registers
+(``(* keep *)`` in ``bsi_spine_pipe``); the ports' reset registers do not, and keeping them is an
+RTL change that needs the top rebuilt from synthesis, which this session did not do.
+
+One attempt was built through GDS and not signed off (in a build folder of its own; the flow change
+was not committed): the stage of last fixes put a ``BUFx4`` beside each of the 80 partition inputs slower
+than 60 ps with less than 150 ps of slack, so that the pins see the edge that the views assume. The
+flow's final report read setup -3.9 ps at SS (it was +20.5 ps without the buffers): the buffer on
+partition 7's ``rst_n`` cost 30 ps on a path that the views put at +26.4 ps, and the stage's repair,
+which runs before routing, had read +20.5 ps. Since the buffers trade about as much delay as the
+slow edge costs on the reset paths, the stage was left as it was.
+
+The clock means are within 7 ps of their partitions now (they were 14 to 22 ps early on the trunk
+build), and the ECO's balance brought most leaves within its 10 ps tolerance. What fails are the
+seven leaves of one net, ``clknet_2_3__leaf_clknet_clktrunk_spine_0``, whose registers face
+partitions 0, 1, 6 and 7 and lie 34 to 58 ps late (leaves 42 to 47 and the split leaf
+``clkbuf_eco_leaf_7``). On the routed database these leaves hung on ``wire9300``, a repeater that
+global routing's repair had put on the tree; the ECO found them late and moved them a level up, onto
+the net of ``clkbuf_2_3__f_clknet_clktrunk_spine_0`` at (79, 108) um, while they sit at x = 185 to
+225 um. It judged the move on the delay of the buffer it skipped, with the new wire unrouted; routed,
+that net spans about 150 um with 11 loads, and the leaves' own stage reads 113 to 121 ps against
+about 35 ps elsewhere. Three registers of ``clkbuf_leaf_36`` (spine 1) are +28.4 ps.
+
+The spread of partitions and spine registers together cannot meet 25 ps while the partition pins
+alone spread 23.4 ps: every register would have to fall within a band of 1.6 ps around the
+partitions' window. Meeting it needs the partition pins within a few ps of each other, and delay
+steps finer than the 23 ps of a ``BUFx4`` in the leaf balance.
+
 Runs so far
 -----------
+
 
 No final database or sign-off report exists yet, so each script has run on what there was. The
 partition databases below came from the flow at the sources of commit e59d4c4, placed at 15:52

@@ -26,3 +26,5 @@ trunk-C,bsi_top,final,-69.8,-1699.3,11.8,0,0 (router),4454.5,30165,3b8d9f9,flow'
 trunk-D,bsi_top,ECO after detailed route,15.7,0.0,10.0,0,0 (router),4201.7,27617,2d61b81,clock balance (285 delay cells) and leaf splits; new nets read without wire; flow's extraction after it -23.8 setup and -23.9 hold
 trunk-D,bsi_top,last fixes,19.0,0.0,6.6,0,0 (router),4214.1,27734,2d61b81,sizing and 13 hold buffers on the extracted ECO result; 236 nets routed again; sign-off setup +19.0 and hold +5.0; 4 slew pins open
 trunk-E,bsi_top,last fixes,20.5,0.0,8.0,0,0 (router),4215.4,27749,after 2d61b81,slew repair added to the stage (10 buffers); flow STA lists no pin over 320 ps; no sign-off run
+trunk-F,bsi_top,last fixes,-3.9,-7.9,7.0,0,0 (router),4223.7,27829,after 87312a7,80 BUFx4 beside partition inputs slower than 60 ps with under 150 ps of slack (flat-timing attempt); rst_n of partition 7 lost 30 ps; not signed off; flow change not committed
+trunk-E,bsi_top,sign-off,20.5,0.0,7.2,0,0 (drc),4132.9,27749,988a09e,SIGNOFF PASS (30 checks); flat timing at SS -19.2 ps and clock balance 90.4 ps spread open in own checks

@@ -67,6 +67,50 @@ With the old RTL the tree stage's repair ended at -90.1 ps (SS), on ``beam_ready
      u_scheduler/wire8375/Y (BUFx12f_ASAP7_75t_SL)    128.17 1475.68
                                -90.14   slack (VIOLATED)
 
+Routed tree of the signed-off build (988a09e)
+---------------------------------------------
+
+The tree of the build that sign-off passes, routed, balanced by the ECO stage on the extracted
+parasitics and measured by ``make check-clocks-top`` with sign-off's SPEF, against the plan's budget
+(``doc/plan.rst``, Clocking). The ECO log reads::
+
+   ECO: clock balance, 395 leaves from -47.5 to 39.3 ps off their column's target (insertion 271.6 ps), 285 delay cells, 7 leaves moved up a level
+   ECO: 9 clock leaves split
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (SS unless noted)
+     - Target
+     - Routed (SS)
+     - Routed (FF)
+   * - Insertion at the partition clock pins
+     - 350 ps
+     - 249.1 to 272.5 ps
+     - 171.3 to 192.0 ps
+   * - Spread among the eight partition pins
+     - 10 ps
+     - 23.4 ps (missed)
+     - 20.7 ps
+   * - Mean of the spine registers facing each partition, against its pin plus the insertion
+     - within 8 ps
+     - -0.6 to +6.5 ps
+     - -0.2 to +8.4 ps
+   * - Spread of the spine registers facing one partition
+     - 80 ps
+     - 38.8 to 82.6 ps (missed at partition 0)
+     - 31.9 to 70.3 ps
+   * - Clock slew at every clock pin (TT), from sign-off
+     - 60 ps
+     - 54.9 ps
+     -
+
+The pins' spread comes from the trunk's second level as routed: at SS, with the late derate, the
+column buffers ``clktrunk_1_0``, ``clktrunk_0_0`` and ``clktrunk_0_1`` put out their edge at 259.6,
+274.0 and 283.4 ps (timing reports of the sign-off SPEF), where the plan's equal lengths would
+give one figure. The spine registers that break the spread are the seven leaves that
+the ECO moved a level up onto a net whose driver lies 100 to 145 um away (``runs/own_checks.rst``).
+
 East edge registers
 -------------------
 

@@ -1,6 +1,40 @@
 Top sign-off
 ============
 
+Run on the build with the slew repair in the stage of last fixes (SIGNOFF PASS)
+-------------------------------------------------------------------------------
+
+Run: ``signoff run signoff/bsi_top.toml -j 8 --record`` (signoff 1.6d) on the top that the flow of
+commit 988a09e built from the routed database of the trunk build (5_2_route of the flow at
+3b8d9f9): the ECO stage, the stage of last fixes with its slew repair on the extracted result, and
+fill. The hand-off views were rebuilt from this build first (``make handoff-views``, commit
+2afaaa7), and the run wrote its figures to ``runs/signoff.csv`` (commit 87312a7).
+
+.. code-block:: text
+
+   SIGNOFF PASS bsi_top: 30 passed; not applicable: frozen, antenna, faults, record
+   PASS  electrical   13 of 13 items passed, 522 s
+   PASS  slack        36 of 36 items passed, 524 s
+   PASS  clocks       16 of 16 items passed, 821 s
+   PASS  ir           2 of 2 items passed, 886 s
+   PASS  drc          3 of 3 items passed, 3170 s
+   PASS  goals        2 of 2 items passed, 0 s
+   setup/func/SS   0.020475 ns (at least 0), u_intake/bank_busy_q[0][1]$_SDFF_PP0_/QN to u_intake/buffer_count_q[1]$_SDFF_PP0_/D
+   hold/func/FF    0.007243 ns (at least 0), stream_data[94] to u_intake/buffer_q[1][94]$_DFFE_PP_/D
+   slew/func/SS    0 pins over; worst detection_port_data[465]$_DFF_P_/D 0.2858 ns (at most 0.32)
+   slew/func/TT    54.942 ps (at most 60), g_port[1].u_port.in_data[91]$_DFF_P_/CLK; 0 of 6011 pins over
+   port_skew/func/SS/clk  0.017048 ns (at most 0.047059); 0 of 362 port registers over
+   drop/VDD        0.781 % (at most 1.8), 5.47 mV at clkbuf_0_clknet_clktrunk_spine_2_regs (555.714, 126.09)
+   drop/VSS        1.064 % (at most 1.8), 7.45 mV at u_intake/place6589 (29.592, 123.12)
+   total           87.44 mW on the run test=workload, mode func, corner TT
+
+Setup is +20.5 ps at SS and hold +7.2 ps at FF; the four data pins over the slew limit in the run
+below are gone (worst 285.8 ps now), and the stage's slew repair put in 10 buffers on 14 nets.
+The IR drop (1.064% on VSS) and the power (87.44 mW) rest on the bank power figure and are
+estimates. The deck ran on 468 of the 2,340 windows, as in every default run. The drc run with ``--seed 2``
+below was made on the previous build (2d61b81), not on this one. This build's own figures are in the README, and
+the own checks on it are in ``runs/own_checks.rst``.
+
 Run on the build with the clock balance and the stage of last fixes
 --------------------------------------------------------------------
 
