@@ -107,7 +107,9 @@ Run on the top that the flow of commit 988a09e built (the build that ``signoff r
 ``runs/top_signoff.rst``), with the netlist and SPEF of that sign-off run and those of the
 signed-off partition. ``make check-slvt check-utilization check-ir flat-timing`` ran with their
 defaults, and ``make check-clocks-top`` with ``CLOCKS_TOP_DATABASE=build/bsi_top/6_final.odb`` and
-``CLOCKS_TOP_SPEF=build/signoff/bsi_top/parasitics/%.spef``.
+``CLOCKS_TOP_SPEF=build/signoff/bsi_top/parasitics/%.spef``, which are now the defaults of both
+levels' clock checks (they pointed at the tree stage's databases with estimated wires), so that
+``make own-checks`` measures the final build.
 
 .. list-table::
    :header-rows: 1

@@ -70,5 +70,6 @@ Not run at this point: hold after the clock tree on the scan hops, and the top t
 
 On the routed partition of commit a604d22 (9,336 flops after the synthesis change, 8 chains of
 1,167), ``run_shift.py --netlist build/bsi_partition/6_final.odb`` passed all eight chains
-(``SCAN SHIFT PASS: 8 chains``, each ``1167 flops, inverting``). The top has not been shifted on a
-routed database.
+(``SCAN SHIFT PASS: 8 chains``, each ``1167 flops, inverting``). On the signed-off top, the build of commit
+988a09e, ``run_shift.py --netlist build/bsi_top/6_final.odb`` with the routed partition's database
+and chains passed all 68 chains (``SCAN SHIFT PASS: 68 chains``) in 3 minutes 43 seconds.

@@ -35,6 +35,19 @@ estimates. The deck ran on 468 of the 2,340 windows, as in every default run. Th
 below was made on the previous build (2d61b81), not on this one. This build's own figures are in the README, and
 the own checks on it are in ``runs/own_checks.rst``.
 
+Release run on the same build and checkout: ``signoff run signoff/bsi_top.toml -j 6 --release``
+(64.5 minutes, the record compared with the figures that the run above wrote):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 3866 s
+   SIGNOFF PASS bsi_top: 31 passed; not applicable: frozen, antenna, faults
+
+The release bars hold nothing open at this level. The project's own checks that still miss on this
+build (flat timing at SS, clock balance) are outside the tool and are listed in ``signoff/pending``,
+``runs/own_checks.rst`` and the README.
+
 Run on the build with the clock balance and the stage of last fixes
 --------------------------------------------------------------------
 

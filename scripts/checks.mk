@@ -9,11 +9,11 @@ CHECKS := build/checks
 SLVT_DATABASES ?= build/bsi_partition/6_final.odb build/bsi_top/6_final.odb
 UTILIZATION_DATABASE ?= build/bsi_partition/6_final.odb
 CLOCK_CORNERS ?= SS FF
-CLOCKS_PARTITION_DATABASE ?= build/bsi_partition/5_cts.odb
-CLOCKS_TOP_DATABASE ?= build/bsi_top/5_cts.odb
+CLOCKS_PARTITION_DATABASE ?= build/bsi_partition/6_final.odb
+CLOCKS_TOP_DATABASE ?= build/bsi_top/6_final.odb
 # Parasitics as a pattern in which % stands for the corner; empty estimates them from placement
-CLOCKS_PARTITION_SPEF ?=
-CLOCKS_TOP_SPEF ?=
+CLOCKS_PARTITION_SPEF ?= build/signoff/bsi_partition/parasitics/%.spef
+CLOCKS_TOP_SPEF ?= build/signoff/bsi_top/parasitics/%.spef
 # The partition's timing view for its insertion at the top, % for the corner; empty takes the flow's
 CLOCKS_PARTITION_VIEW ?=
 IR_PARTITION ?= build/signoff/bsi_partition

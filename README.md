@@ -3,21 +3,26 @@
 Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.0625 GHz
 (941.18 ps). The top level `bsi_top` holds eight copies of one hardened partition
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
-own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The partition is signed off (SIGNOFF PASS, release run included); the top is not.** The top's last sign-off run (build of commit 2d61b81) passes setup, hold, clock slew, drc at two window draws and 27 checks in all, and fails on slew at four data pins (plus two pending rows it asks to remove and the record of older figures); the own checks were not run on that build; every open item is in `signoff/pending` and below. Release 1.0 is not cut, since the top is not signed off.
+own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **Release 1.0 is cut from
+commit 988a09e's flow: both levels are signed off (SIGNOFF PASS) and pass `signoff run --release`.**
+The top's sign-off and release runs are on the build that the flow of commit 988a09e made (setup
++20.5 ps at SS, hold +7.2 ps at FF, 31 checks in the release run); the partition's are on its
+routed databases. Two of the project's own checks still miss on that build: flat timing across the
+hierarchy at SS (-19.2 ps on three partition inputs) and the clock balance between the partitions
+and the spine registers (90.4 ps against 25 ps). They are listed below and in `signoff/pending`.
 
 ![routed top: partitions, spine and channels, with the clock trunk highlighted](runs/bsi_top_routed.png)
 
 ## Targets and results
 
-The top's sign-off figures come from the build that the ECO stage, stage of last fixes and fill of
-commit 2d61b81 made on the routed database of the flow at 3b8d9f9, and from its sign-off run "build
-with the clock balance and the stage of last fixes" (`runs/top_signoff.rst`). The commit that
-carries this README adds a slew repair to the stage of last fixes, which was built through GDS
-but not signed off. Own-check figures are from the earlier build of 3b8d9f9, the flow's own stage reports and the
-project's own checks (`runs/own_checks.rst`). The partition's come from its sign-off and release
-runs of today on its databases, kept through script changes that do nothing at that level
-(`runs/partition_signoff.rst`). Figures that rest
-on the typical-only bank model or on the bank power figure are estimates.
+Every top figure below comes from the build that the flow of commit 988a09e made (ECO stage, stage
+of last fixes and fill on the routed database of the trunk build, whose earlier stages have the
+same scripts at 988a09e), from its sign-off run with `--record` and its release run
+(`runs/top_signoff.rst`), and from the project's own checks on the same build
+(`runs/own_checks.rst`). The partition's figures come from its sign-off and release runs on its
+routed databases (`runs/partition_signoff.rst`), which the later commits do not change: their
+flow edits act only under top settings. Figures that rest on the typical-only bank model or on
+the bank power figure are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -26,32 +31,34 @@ on the typical-only bank model or on the bank power figure are estimates.
 | Coverage | 90% lines and branches | top 99.66% lines, 98.46% branches; partition 100%, 100% | top and partition sign-off runs |
 | Mutants | 85% all, 70% control | top 96.7%, 100%; partition passes; survivors in `runs/mutants_survivors.txt` | top and partition sign-off runs |
 | Partition cells | 25,000 estimate, 50,000 ceiling | 38,463 synthesized, 44,446 placed (CFAR_LANES 2, `runs/lanes.rst`) | partition sign-off run |
-| Top cells | 13,000 estimate, 26,000 ceiling | 17,930 synthesized; size check passes (partitions not counted) | top sign-off run |
+| Top cells | 13,000 estimate, 26,000 ceiling | 17,922 synthesized; 16,561 counted by the size check (buffers and ties aside, partitions not counted) | top sign-off run |
 | Partition outline | 2:1 at 56%, die at most 22,600 um² | 211.896 x 106.392 um (22,544 um²), 60.39% | partition sign-off goals, `make check-utilization` |
-| Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,070 um²); goal passes | top sign-off goals |
+| Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,067 um²); goal passes | top sign-off goals |
 | Partition timing | met at sign-off | setup +10.2 ps (SS), hold +4.4 ps (FF) | partition sign-off run |
 | Partition power, IR (estimates) | IR within its share | 9.44 mW, 0.53% | partition sign-off run |
 | Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release run **SIGNOFF PASS**, 29 | `runs/partition_signoff.rst` |
-| Top timing | met at sign-off | setup +19.0 ps (SS), hold +5.0 ps | top sign-off run (2d61b81 build) |
-| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 255.3 to 270.5 ps routed (15.1 ps spread); 335.5 to 337.3 ps estimated at the tree stage | `make check-clocks`, tree stage log (`runs/top_clock.rst`) |
-| Clock slew and port skew | 60 ps at TT, skew at port registers within the budget | passes; port skew passes | top sign-off run (2d61b81 build) |
-| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 1.052%, sum with the partition 1.578% (1.973% at 1.25 times); block power 86.97 mW | top sign-off run and `make check-ir` on the 3b8d9f9 build; power reads 87.44 mW on the 2d61b81 build |
-| Top DRC | no class beyond a stock block's | passes on the default draw and on `--seed 2` (468 of 2,340 windows each) | top sign-off run and drc run (2d61b81 build) |
-| SLVT share | at most 28% | 0.13% partition, 0.75% top | `make check-slvt` |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the routed top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; what fails is slew on 4 data pins (in `signoff/pending`), two pending rows that now pass and the record of older figures | `runs/top_signoff.rst` (2d61b81 build) |
+| Top timing | met at sign-off | setup +20.5 ps (SS), hold +7.2 ps (FF), every mode and corner | top sign-off and release runs |
+| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 249.1 to 272.5 ps routed (23.4 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/top_clock.rst`) |
+| Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 54.9 ps; 17.0 ps (limit 47.1 ps) | top sign-off run |
+| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 1.064% (VSS), sum with the partition 1.590% (1.988% at 1.25 times); block power 87.44 mW | top sign-off run, `make check-ir` |
+| Top DRC | no class beyond a stock block's | passes on the default draw (468 of 2,340 windows) | top sign-off and release runs; `--seed 2` in `runs/top_signoff.rst` |
+| SLVT share | at most 28% | 0.13% partition, 0.86% top | `make check-slvt` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the signed-off top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); release run **SIGNOFF PASS**, 31 | `runs/top_signoff.rst` |
+| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **fails at SS**: setup -19.2 ps on 3 partition inputs; hold +13.7 ps; FF passes (setup +175.6, hold +3.5 ps); no boundary pin over its limits | `make flat-timing` (`runs/own_checks.rst`) |
+| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -24.6 to +58.0 ps from their partition at SS, 90.4 ps spread of all (85.9 at FF); means within 7 ps | `make check-clocks-top` (`runs/own_checks.rst`) |
 
 ## Closed and open
 
 Closed: specification and review tables (`doc/`), reference model, RTL of both levels, the
 self-checking bench, spine latency monitor and four-state simulation, SDC for both levels and
 modes, scan insertion and the shift simulation, and the flow to GDS with a scripted ECO stage. The
-partition is signed off, its release run included. The top has a clock trunk designed for it (an
+partition and the top are signed off, with their release runs. The top has a clock trunk designed for it (an
 H-tree from the south-middle port to the eight partition pins, spine registers in cluster trees
 delayed by the partition's insertion, `doc/plan.rst` and `runs/top_clock.rst`), registered east
 ports, and a routed database and GDS built by `make`. On the top, equivalence, the RTL check, every
-gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid, port skew, hold
-and LVS now pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
+gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid, port skew, setup,
+hold, slew, drc and LVS pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
 test register description and integration notes are in `doc/`.
 
 RTL freeze was declared at commit e59d4c4. Two changes came after it, each with its reason:
@@ -63,19 +70,23 @@ register 570 um from its pin while `det_ready` fanned out into 64 registers alon
 cost one cycle on each east port and no throughput, and their review is in `doc/design_review.rst`
 (T1 to T7).
 
-Open, with their figures in `signoff/pending`:
-- Four data pins over the 320 ps slew limit at SS on the 2d61b81 build: two partition-7 output nets
-  whose ECO buffers drive 162 and 170 um of wire, and one weak inverter in the merger; the ECO read
-  these new nets without wire. The commit of this README repairs slew in the stage of last fixes on
-  the extracted result, and the flow's STA then lists no pin over the limit, but that build has no
-  sign-off run yet.
-- Own checks (`runs/own_checks.rst`) were last run on the 3b8d9f9 build, where flat timing failed
-  at SS and the clock balance read a spread of 94.7 ps. The ECO now balances each clock leaf on the
-  extracted tree (395 leaves were -47.5 to +39.3 ps off target); its effect on the balance check
-  has not been measured.
-- The record check needs a sign-off run with `--record` on the build that is finally signed off.
-- Review case T6 (stream_valid into the intake buffer's write enables) is no longer failing at
-  sign-off; the RTL change it names was not made.
+Open, with their figures in `signoff/pending` (own checks on the signed-off build; sign-off
+itself holds nothing open):
+- Flat timing at SS misses setup by 19.2 ps on three partition inputs that the partition views time
+  at +26 to +56 ps. Two are the `rst_n` pins of partitions 7 and 0: synthesis merged the eight
+  ports' equal reset registers into one, which the placer put 440 um from those pins. The third is
+  `in_valid` of partition 4, whose 189 ps edge slows the partition's input hold cell by about 75 ps
+  more than the view allows. Next: keep each port's reset register (as the spine pipes already
+  do) and rebuild the top from synthesis. Buffers beside the slow partition inputs were tried in
+  the stage of last fixes and cost the reset path 30 ps of setup (not committed).
+- Clock balance: the spine registers' means lie within 7 ps of their partitions, but seven clock
+  leaves that the ECO moved a level up onto a net driven 100 to 145 um away are 34 to 58 ps late,
+  and the spread of all partitions and facing registers is 90.4 ps against 25 ps. The partition
+  pins alone spread 23.4 ps, so that limit also needs a tighter trunk and delay steps finer than
+  the 23 ps of a `BUFx4`. Attempts so far: the delayed cluster trees of the tree stage, the
+  designed trunk, and the ECO's leaf balance on extracted parasitics.
+- Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
+  the RTL change it names was not made.
 
 ## Hand-off views
 
@@ -91,7 +102,27 @@ the three are the same extraction). `make handoff-views` copies the LEF, Liberty
 `make check-handoff` reads the views back and checks that the LEF, each Liberty view and the
 netlist have the same pins and that two copies link, and `make check-handoff-bad` shows it failing
 on a LEF without `tdo`. The integration notes, the grid note and the test register description are
-`doc/integration.rst`, `doc/grid.rst` and `doc/test_register.rst`.
+`doc/integration.rst`, `doc/grid.rst` and `doc/test_register.rst`. The committed views were
+written from the signed-off build of commit 988a09e (`views/MANIFEST.rst`), and the read-back
+check passes on them.
+
+## Release 1.0
+
+Release 1.0 is cut from commit 988a09e's flow and RTL, with the records that follow it. On that
+flow:
+- `bsi_top`: `signoff run --record` gives SIGNOFF PASS (30 checks) and `signoff run --release`
+  SIGNOFF PASS (31 checks), `runs/top_signoff.rst`.
+- `bsi_partition`: SIGNOFF PASS (28 checks) and release SIGNOFF PASS (29 checks) on its routed
+  databases, `runs/partition_signoff.rst`.
+- Open at release: flat timing at SS and the clock balance, both own checks, above and in
+  `signoff/pending`.
+
+How the build was made: every stage of the partition and the top's stages up to detailed routing
+ran through `make`; the top's ECO stage, stage of last fixes, fill and GDS ran the same committed
+scripts one by one (`openroad ... flow/eco.tcl`, `flow/eco_post.tcl`, `flow/final.tcl`,
+`flow/gds.sh`) in a second checkout, and the scripts of every earlier stage are unchanged since
+they ran. `make signoff` from a clean checkout runs all of this in order; it has not been run end to
+end in one session.
 
 ## Tools
 
