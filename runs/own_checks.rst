@@ -146,6 +146,11 @@ levels' clock checks (they pointed at the tree stage's databases with estimated 
      - partition 0.526%, top 1.064%, sum 1.590% (1.988% at 1.25 times), estimates
      -
      - pass
+   * - ``check-clocks-partition``
+     - tree of 1,171 nets, sinks 8 to 13 cells from the port; registers 257.5 to 333.3 ps (mean
+       290.8), banks 281.9 to 321.0 ps
+     - registers 148.2 to 196.1 ps (mean 170.4), banks 157.4 to 181.4 ps
+     - pass (no limit inside the partition)
    * - ``check-slvt``
      - 0.13% partition, 0.86% top (214 of 24,923 cells)
      -

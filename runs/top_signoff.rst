@@ -31,8 +31,15 @@ fill. The hand-off views were rebuilt from this build first (``make handoff-view
 Setup is +20.5 ps at SS and hold +7.2 ps at FF; the four data pins over the slew limit in the run
 below are gone (worst 285.8 ps now), and the stage's slew repair put in 10 buffers on 14 nets.
 The IR drop (1.064% on VSS) and the power (87.44 mW) rest on the bank power figure and are
-estimates. The deck ran on 468 of the 2,340 windows, as in every default run. The drc run with ``--seed 2``
-below was made on the previous build (2d61b81), not on this one. This build's own figures are in the README, and
+estimates. The deck ran on 468 of the 2,340 windows, as in every default run. A second run,
+``signoff run signoff/bsi_top.toml -j 6 --only drc --seed 2``, drew other windows of this build:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3280 s
+   SIGNOFF PARTIAL bsi_top (not signed off): 1 passed; not run: lock, design, ...
+
+with the note that 206,142 markers lie in the 20 rules that stock blocks break too. This build's own figures are in the README, and
 the own checks on it are in ``runs/own_checks.rst``.
 
 Release run on the same build and checkout: ``signoff run signoff/bsi_top.toml -j 6 --release``

@@ -41,7 +41,7 @@ the bank power figure are estimates.
 | Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 249.1 to 272.5 ps routed (23.4 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/top_clock.rst`) |
 | Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 54.9 ps; 17.0 ps (limit 47.1 ps) | top sign-off run |
 | Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 1.064% (VSS), sum with the partition 1.590% (1.988% at 1.25 times); block power 87.44 mW | top sign-off run, `make check-ir` |
-| Top DRC | no class beyond a stock block's | passes on the default draw (468 of 2,340 windows) | top sign-off and release runs; `--seed 2` in `runs/top_signoff.rst` |
+| Top DRC | no class beyond a stock block's | passes on the default draw and on `--seed 2` (468 of 2,340 windows each) | top sign-off and release runs, drc run with `--seed 2` (`runs/top_signoff.rst`) |
 | SLVT share | at most 28% | 0.13% partition, 0.86% top | `make check-slvt` |
 | Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the signed-off top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); release run **SIGNOFF PASS**, 31 | `runs/top_signoff.rst` |
