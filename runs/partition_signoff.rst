@@ -112,3 +112,11 @@ to be open, gave::
    SIGNOFF PASS bsi_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 with the same figures (die area 22,544 um², setup +10.2 ps at SS, hold +4.4 ps at FF, 9.44 mW).
+
+The release run was made again on the checkout of commit 485dfef, whose later flow edits act only
+under top settings, on the same databases: ``signoff run signoff/bsi_partition.toml -j 6 --release``
+gave::
+
+   SIGNOFF PASS bsi_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +10.2 ps at SS, hold +4.4 ps at FF, 9.44 mW and die area 22,544 um² again (19.3 minutes).

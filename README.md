@@ -113,7 +113,8 @@ flow:
 - `bsi_top`: `signoff run --record` gives SIGNOFF PASS (30 checks) and `signoff run --release`
   SIGNOFF PASS (31 checks), `runs/top_signoff.rst`.
 - `bsi_partition`: SIGNOFF PASS (28 checks) and release SIGNOFF PASS (29 checks) on its routed
-  databases, `runs/partition_signoff.rst`.
+  databases, the release run repeated on the checkout of commit 485dfef,
+  `runs/partition_signoff.rst`.
 - Open at release: flat timing at SS and the clock balance, both own checks, above and in
   `signoff/pending`.
 
