@@ -77,7 +77,8 @@ itself holds nothing open):
   ports' equal reset registers into one, which the placer put 440 um from those pins. The third is
   `in_valid` of partition 4, whose 189 ps edge slows the partition's input hold cell by about 75 ps
   more than the view allows. Next: keep each port's reset register (as the spine pipes already
-  do) and rebuild the top from synthesis. Buffers beside the slow partition inputs were tried in
+  do) and rebuild the top from synthesis; a trial to global route put each port's reset register
+  beside its partition pin (`runs/own_checks.rst`). Buffers beside the slow partition inputs were tried in
   the stage of last fixes and cost the reset path 30 ps of setup (not committed).
 - Clock balance: the spine registers' means lie within 7 ps of their partitions, but seven clock
   leaves that the ECO moved a level up onto a net driven 100 to 145 um away are 34 to 58 ps late,
