@@ -56,7 +56,8 @@ modes, scan insertion and the shift simulation, and the flow to GDS with a scrip
 partition and the top are signed off, with their release runs. The top has a clock trunk designed for it (an
 H-tree from the south-middle port to the eight partition pins, spine registers in cluster trees
 delayed by the partition's insertion, `doc/plan.rst` and `runs/top_clock.rst`), registered east
-ports, and a routed database and GDS built by `make`. On the top, equivalence, the RTL check, every
+ports, and a routed database and GDS built by the committed flow (`make` up to detailed routing,
+the ECO, last fixes and fill by their scripts, see Release 1.0). On the top, equivalence, the RTL check, every
 gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid, port skew, setup,
 hold, slew, drc and LVS pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
 test register description and integration notes are in `doc/`.
