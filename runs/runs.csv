@@ -28,4 +28,4 @@ trunk-D,bsi_top,last fixes,19.0,0.0,6.6,0,0 (router),4214.1,27734,2d61b81,sizing
 trunk-E,bsi_top,last fixes,20.5,0.0,8.0,0,0 (router),4215.4,27749,after 2d61b81,slew repair added to the stage (10 buffers); flow STA lists no pin over 320 ps; no sign-off run
 trunk-F,bsi_top,last fixes,-3.9,-7.9,7.0,0,0 (router),4223.7,27829,after 87312a7,80 BUFx4 beside partition inputs slower than 60 ps with under 150 ps of slack (flat-timing attempt); rst_n of partition 7 lost 30 ps; not signed off; flow change not committed
 trunk-E,bsi_top,sign-off,20.5,0.0,7.2,0,0 (drc),4132.9,27749,988a09e,SIGNOFF PASS (30 checks); flat timing at SS -19.2 ps and clock balance 90.4 ps spread open in own checks
-trial-G,bsi_top,global route,-128.1,-239.8,5.0,0,not run,4083.0,26547,after ee5c836,keep on the ports reset registers (not committed); each rst_n_q beside its partition pin; one stream net g_port[2].in_data[83] at -128.1; placement -78.8 against -137.0 for the same scripts without the change
+trial-G,bsi_top,global route,-128.1,-239.8,5.0,0,not run,4083.0,26547,after ee5c836,keep on the ports reset registers (not committed); each rst_n_q beside its partition pin; one stream net g_port[2].in_data[83] at -128.1; placement -78.8 against -137.0 for the same scripts without the change; detailed route 0 violations, not carried further
