@@ -100,6 +100,104 @@ timing ends at a view pin that carries no slew limit and whose setup and hold va
 on slew, and the partition's timing ends at its own port budget. The top's pins on the same nets
 are left to the top's sign-off.
 
+Clean rebuild of the signed-off build (fd3c4a3)
+-----------------------------------------------
+
+``make -j2 signoff THREADS=8`` rebuilt both levels from a clean clone of commit fd3c4a3 on a new
+machine, and both final databases came out byte-identical to the signed-off ones
+(``runs/top_signoff.rst``). ``make -k check-slvt check-utilization check-clocks flat-timing`` then ran
+on that build with the defaults, on the netlists and SPEF of its own sign-off runs, and gave the
+figures of the next section to the tenth of a ps: SLVT 0.13% and 0.86%, utilization 60.39%; clock
+balance partition pins 249.1 to 272.5 ps (SS) and 171.3 to 192.0 ps (FF), registers up to +58.0 and
++59.2 ps from their partition, spread of all 90.4 and 85.9 ps (fail); flat timing setup -19.2 ps and
+hold +13.7 ps at SS (fail), setup +175.6 ps and hold +3.5 ps at FF, no boundary pin over its limits.
+``check-ir``, run once the top's sign-off run had written its report: partition 0.526%, top 1.064%,
+sum 1.590% (1.988% at 1.25 times peak), pass, estimates. The figures rest on the bank power figure.
+
+Trial of the kept reset registers through sign-off (not committed)
+------------------------------------------------------------------
+
+A second build, from a clean clone of the same commit with three changes on a branch of its own,
+went from synthesis through sign-off beside the rebuild above (``make -j2 signoff``, 8 threads,
+the partition's build copied in, since its content does not change):
+
+- ``(* keep *)`` on ``reset_q`` and ``rst_n_q`` in ``bsi_spine_port``, so that each port keeps its
+  own reset registers. The bench, mutants and coverage were run again on it (``make function
+  spine-latency four-state``): BENCH PASS on 16 items, dwell 516 cycles, stream 6 and halo 4
+  cycles, coverage 99.66% lines and 98.46% branches, mutants 96.7% and 100% of the control ones,
+  four-state PASS, the same figures as before the change.
+- In the stage of last fixes, a ``BUFx4`` one um outside the pin of each partition input whose slew
+  at SS exceeds 100 ps, so that the pin sees the edge that the partition's views assume.
+- In the ECO's clock balance, a late leaf moves up a level only onto a net whose driver lies within
+  60 um of the leaf's driver.
+
+Figures of that build, each from its own stage report or run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or check
+     - Trial
+     - Rebuild of release 1.0
+   * - Placement, setup at SS
+     - -78.8 ps
+     - -137.0 ps
+   * - Global route, setup at SS
+     - -128.1 ps (``g_port[2].u_port.in_data[83]`` into partition 4)
+     - +0.5 ps
+   * - ECO clock balance (its own log line)
+     - 396 leaves -38.8 to +21.1 ps off, 226 delay cells, 9 leaves moved
+     - 395 leaves -47.5 to +39.3 ps off, 285 delay cells, 7 leaves moved
+   * - Stage of last fixes
+     - 703 partition inputs over 100 ps (worst 320.0 ps) buffered; its report, on the extraction
+       made before the buffers, setup +15.6 ps and hold +8.0 ps
+     - setup +19.7 ps, hold +8.0 ps
+   * - Final stage (fill), the flow's own extraction
+     - setup -17.4 ps, hold +7.4 ps
+     - setup +20.5 ps, hold +8.0 ps
+   * - Sign-off (stopped after the timing checks)
+     - setup -17.4 ps at SS on 6 endpoints (``g_port[2].u_port.in_data[82]`` to
+       ``u_partition_4/in_data[82]``); slew 323.7 ps at ``post_in_42312808/A`` (limit 320 ps)
+     - setup and slew pass (below)
+   * - ``flat-timing`` at SS
+     - -35.8 ps (TNS -323.0 ps), hold +13.4 ps
+     - -19.2 ps, hold +13.7 ps
+   * - ``check-clocks-top`` at SS
+     - partition pins 228.1 to 260.3 ps (32.2 ps spread); registers -42.7 to +35.9 ps from their
+       partition; spread of all 71.4 ps
+     - pins 23.4 ps spread; registers -24.6 to +58.0 ps; spread of all 90.4 ps
+   * - ``check-clocks-top`` at FF
+     - pins 30.4 ps spread; registers -28.3 to +35.9 ps; spread of all 51.9 ps
+     - pins 20.7 ps spread; spread of all 85.9 ps
+
+Its first sign-off run failed ``rebuilt`` at once, since the committed hand-off views are the
+release's; the views were written again on the trial's branch (``make handoff-views``) and a second
+run was stopped once its timing checks had failed, so that the rebuild's run had the cores. The
+flow's final report had already shown the miss: the stage of last fixes times on the extraction it
+made before adding its buffers, so it read their nets without wire, the weakness that the stage
+was written to cover for the ECO's own new nets. The kept reset registers did what they were for: each port's ``rst_n_q`` sits beside its
+partition's pin, and no ``rst_n`` path is among the worst. The buffers did not: at 100 ps the bound
+took 703 pins, nearly all of them stream data, and on the worst path the buffer took 98.5 ps with the
+slow edge (97 ps) of a chain of three ``BUFx2`` repeaters at its input, more than the partition's
+setup gained. The bounded leaf moves narrowed the registers' spread (71.4 ps against 90.4 ps), but
+the trunk's pins spread wider on this placement (32.2 ps).
+
+The worst paths of both builds share one cause, which this trial brought out. ``bsi_spine_port``
+registers the stream for its partition (``in_data_q <= stream_data``), and ``bsi_spine_stream``
+gives the eight ports the stream from three taps of its pipe (``port_data[p] = data_q[TAP[p]-1]``,
+or the beat itself at tap 0), so that ports on one tap register the same value, which is also the
+value of the pipe's next stage. Synthesis merged the equal registers across ports: the
+synthesized top holds 128 ``in_data`` registers in ``g_port[0]``, 128 in ``g_port[1]``, 64 in
+``g_port[2]`` and none in ports 3 to 7, where the RTL has 128 in each, and ``in_ctrl`` likewise.
+One register then drives the stream pins of up to four partitions, across hundreds of um: the
+``in_data[83]`` net at global route (1,836 ps of slew before repair), the repeater chains on the worst
+path here, and the slow edges into the partitions' input hold cells that flat timing reads. The
+fix at the cause is to keep every port register (``(* keep *)`` on the whole of ``bsi_spine_port``'s
+register set), as the reset registers were kept here: about 700 more flops at the top (synthesized
+17,922 cells, ceiling 26,000), each port's stream registers beside its own partition, and no
+buffers at the pins. It needs the top rebuilt from synthesis and signed off again, which has not been
+done yet.
+
 Signed-off build (988a09e)
 --------------------------
 

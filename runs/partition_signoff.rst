@@ -1,6 +1,34 @@
 Partition sign-off
 ==================
 
+Clean rebuild by make on a new machine
+--------------------------------------
+
+``make -j2 signoff THREADS=8`` ran in a fresh clone of commit fd3c4a3 with an empty ``build/``, on a
+machine that held no earlier build. It built the partition from synthesis through GDS and its three
+timing views (about two hours: detailed routing 61 minutes, the ECO stage's routing again about
+as long, beside the other runs of the session), and ran its sign-off:
+
+::
+
+   PASS  slack        33 of 33 items passed
+   PASS  drc          3 of 3 items passed, 1124 s
+   PASS  ir           2 of 2 items passed, 1232 s
+   PASS  mutants      2 of 2 items passed, 1328 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bsi_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check had nothing to compare in that clone's folder. Every figure equals the recorded one:
+setup +10.2 ps (SS), hold +4.4 ps (FF), 9.44 mW and IR 0.526% (both estimates), 38,463 cells
+synthesized, 44,446 placed, wire 293,972 um, die 22,544 um². The final database came out
+byte-identical to the one the hand-off manifest lists for the signed-off build (SHA-256
+``999dbee6...``, ``views/MANIFEST.rst``), so the flow repeats at 8 threads from committed files. A
+second run on a copy of the same databases, in a clone where the lock could be compared, gave
+``SIGNOFF PASS bsi_partition: 29 passed`` with the lock among them.
+
+Earlier runs
+------------
+
 Run: ``signoff run signoff/bsi_partition.toml -j 6 --record`` (signoff 1.6d) on the partition built
 by ``make bsi_partition-gds`` from commit 6127896 (the eco stage with hold cells) and, from synthesis
 to global routing, from the databases of commit a604d22, whose netlist and stage scripts are the same

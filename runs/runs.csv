@@ -29,3 +29,6 @@ trunk-E,bsi_top,last fixes,20.5,0.0,8.0,0,0 (router),4215.4,27749,after 2d61b81,
 trunk-F,bsi_top,last fixes,-3.9,-7.9,7.0,0,0 (router),4223.7,27829,after 87312a7,80 BUFx4 beside partition inputs slower than 60 ps with under 150 ps of slack (flat-timing attempt); rst_n of partition 7 lost 30 ps; not signed off; flow change not committed
 trunk-E,bsi_top,sign-off,20.5,0.0,7.2,0,0 (drc),4132.9,27749,988a09e,SIGNOFF PASS (30 checks); flat timing at SS -19.2 ps and clock balance 90.4 ps spread open in own checks
 trial-G,bsi_top,global route,-128.1,-239.8,5.0,0,not run,4083.0,26547,after ee5c836,keep on the ports reset registers (not committed); each rst_n_q beside its partition pin; one stream net g_port[2].in_data[83] at -128.1; placement -78.8 against -137.0 for the same scripts without the change; detailed route 0 violations, not carried further
+rebuild,bsi_partition,sign-off,10.2,0.0,4.4,0,0 (drc),7081.1,44446,fd3c4a3,make -j2 signoff from a clean clone on a new machine; SIGNOFF PASS (28 checks); final database byte-identical to the signed-off one
+rebuild,bsi_top,final,20.5,0.0,8.0,0,0 (router),4215.4,27749,fd3c4a3,same make run (last fixes +19.7 ps before fill); ECO clock balance and every stage figure as in the signed-off build; final database byte-identical (SHA-256 in views/MANIFEST.rst)
+trial-H,bsi_top,final,-17.4,-34.9,7.4,0,0 (router),4277.7,28422,after fd3c4a3,last fixes read +15.6 ps with the new buffers' nets not in its extraction; kept reset registers + BUFx4 beside 703 partition inputs over 100 ps + leaf moves within 60 um (not committed); sign-off setup -17.4 ps on g_port[2].in_data[82] to partition 4 and one slew pin at 323.7 ps; flat SS -35.8 ps; clock spread 71.4 ps

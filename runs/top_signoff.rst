@@ -1,6 +1,59 @@
 Top sign-off
 ============
 
+Clean rebuild by make on a new machine (SIGNOFF PASS)
+-----------------------------------------------------
+
+``make -j2 signoff THREADS=8`` ran in a fresh clone of commit fd3c4a3 with an empty ``build/`` on a
+machine that held no earlier build. It rebuilt the partition (signed off in the same run,
+``runs/partition_signoff.rst``) and the top from synthesis through the ECO stage, the stage of last
+fixes, fill, GDS and the hand-off files. Every stage report of the top equals the first build's:
+placement -137.0 ps, global route +0.5 ps, the ECO's clock balance line (395 leaves -47.5 to
++39.3 ps off, 285 delay cells, 7 leaves moved), final setup +20.5 ps and hold +8.0 ps. The final
+database is byte-identical to the signed-off one (SHA-256 ``cfd01630...`` in ``views/MANIFEST.rst``,
+before and after).
+
+The top's sign-off in that make run failed one check, ``rebuilt``:
+
+.. code-block:: text
+
+   fail views/bsi_top_tt.lib: 4 entries differ from build/handoff/bsi_top_tt.lib: bsi_top/trst_n/timing/timing_type (setup_falling against setup_rising), ...
+
+The LEF, the SDC files and the SS and FF views were byte-identical to the committed ones; the TT
+view lists the two setup arcs of ``trst_n`` against ``tck`` in the other order, with the same
+values. Since the order of those two groups is not the same from one write of the same database to
+the next, a later rebuild may again differ in it. The run was stopped, ``make handoff-views`` wrote
+the views from this build (commit fb6d552), and the command that ``make signoff-top`` runs,
+``signoff run signoff/bsi_top.toml -j 8 --out build/signoff/bsi_top``, ran again on the same build
+and checkout:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 519 s
+   PASS  ir           2 of 2 items passed, 1048 s
+   PASS  drc          3 of 3 items passed, 3308 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bsi_top: 31 passed; not applicable: frozen, antenna, faults
+   setup/func/SS   0.020475 ns (at least 0), u_intake/bank_busy_q[0][1]$_SDFF_PP0_/QN to u_intake/buffer_count_q[1]$_SDFF_PP0_/D
+   hold/func/FF    0.007243 ns (at least 0), stream_data[94] to u_intake/buffer_q[1][94]$_DFFE_PP_/D
+   slew/func/SS    0 pins over; worst detection_port_data[465]$_DFF_P_/D 0.2858 ns (at most 0.32)
+   slew/func/TT    54.942 ps (at most 60), g_port[1].u_port.in_data[91]$_DFF_P_/CLK; 0 of 6011 pins over
+   port_skew/func/SS/clk  0.017048 ns (at most 0.047059); 0 of 362 port registers over
+   drop/VDD        0.781 % (at most 1.8), 5.47 mV
+   drop/VSS        1.064 % (at most 1.8), 7.45 mV
+   total           87.44 mW on the run test=workload, mode func, corner TT
+
+The record check compared this run's figures with ``runs/signoff.csv`` (from the first build) and
+found them within its bounds. ``make -k`` with the own checks then ran on this build
+(``runs/own_checks.rst``).
+
+Earlier runs
+------------
+
+The runs below are on the first build and the builds before it, newest first.
+
 Run on the build with the slew repair in the stage of last fixes (SIGNOFF PASS)
 -------------------------------------------------------------------------------
 

@@ -7,15 +7,24 @@ own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **Release 
 commit 988a09e's flow: both levels are signed off (SIGNOFF PASS) and pass `signoff run --release`.**
 The top's sign-off and release runs are on the build that the flow of commit 988a09e made (setup
 +20.5 ps at SS, hold +7.2 ps at FF, 31 checks in the release run); the partition's are on its
-routed databases. Two of the project's own checks still miss on that build: flat timing across the
-hierarchy at SS (-19.2 ps on three partition inputs) and the clock balance between the partitions
-and the spine registers (90.4 ps against 25 ps). They are listed below and in `signoff/pending`.
+routed databases. **`make -j2 signoff` from a clean clone of commit fd3c4a3, on a new machine with
+an empty `build/`, rebuilt both levels from synthesis, and their final databases came out
+byte-identical to the signed-off ones** (SHA-256 in `views/MANIFEST.rst`). In that run the
+partition gave SIGNOFF PASS (28 checks); the top's run failed only `rebuilt`, since the new TT
+view lists `trst_n`'s two setup arcs in the other order, so the views were written again from this
+build (commit fb6d552) and the top's sign-off command, the one `make signoff-top` runs, gave
+SIGNOFF PASS (31 checks) on the same build (`runs/top_signoff.rst`). Two of the project's own
+checks still miss on that build: flat timing across the hierarchy at SS (-19.2 ps on three
+partition inputs) and the clock balance between the partitions and the spine registers (90.4 ps
+against 25 ps). They are listed below and in `signoff/pending`.
 
 ![routed top: partitions, spine and channels, with the clock trunk highlighted](runs/bsi_top_routed.png)
 
 ## Targets and results
 
-Every top figure below comes from the build that the flow of commit 988a09e made (ECO stage, stage
+Every top figure below comes from the build that the flow of commit 988a09e made, and the clean
+rebuild by `make` from commit fd3c4a3 gave the same databases and the same figures in its own
+sign-off and own-check runs (ECO stage, stage
 of last fixes and fill on the routed database of the trunk build, whose earlier stages have the
 same scripts at 988a09e), from its sign-off run with `--record` and its release run
 (`runs/top_signoff.rst`), and from the project's own checks on the same build
@@ -36,7 +45,7 @@ the bank power figure are estimates.
 | Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,067 um²); goal passes | top sign-off goals |
 | Partition timing | met at sign-off | setup +10.2 ps (SS), hold +4.4 ps (FF) | partition sign-off run |
 | Partition power, IR (estimates) | IR within its share | 9.44 mW, 0.53% | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release run **SIGNOFF PASS**, 29 | `runs/partition_signoff.rst` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks; release run **SIGNOFF PASS**, 29; clean rebuild by `make -j2 signoff`: **SIGNOFF PASS**, 28 | `runs/partition_signoff.rst` |
 | Top timing | met at sign-off | setup +20.5 ps (SS), hold +7.2 ps (FF), every mode and corner | top sign-off and release runs |
 | Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 249.1 to 272.5 ps routed (23.4 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/top_clock.rst`) |
 | Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 54.9 ps; 17.0 ps (limit 47.1 ps) | top sign-off run |
@@ -44,7 +53,7 @@ the bank power figure are estimates.
 | Top DRC | no class beyond a stock block's | passes on the default draw and on `--seed 2` (468 of 2,340 windows each) | top sign-off and release runs, drc run with `--seed 2` (`runs/top_signoff.rst`) |
 | SLVT share | at most 28% | 0.13% partition, 0.86% top | `make check-slvt` |
 | Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the signed-off top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); release run **SIGNOFF PASS**, 31 | `runs/top_signoff.rst` |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); release run **SIGNOFF PASS**, 31; clean rebuild (fb6d552 views): **SIGNOFF PASS**, 31 | `runs/top_signoff.rst` |
 | Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **fails at SS**: setup -19.2 ps on 3 partition inputs; hold +13.7 ps; FF passes (setup +175.6, hold +3.5 ps); no boundary pin over its limits | `make flat-timing` (`runs/own_checks.rst`) |
 | Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -24.6 to +58.0 ps from their partition at SS, 90.4 ps spread of all (85.9 at FF); means within 7 ps | `make check-clocks-top` (`runs/own_checks.rst`) |
 
@@ -77,16 +86,25 @@ itself holds nothing open):
   at +26 to +56 ps. Two are the `rst_n` pins of partitions 7 and 0: synthesis merged the eight
   ports' equal reset registers into one, which the placer put 440 um from those pins. The third is
   `in_valid` of partition 4, whose 189 ps edge slows the partition's input hold cell by about 75 ps
-  more than the view allows. Next: keep each port's reset register (as the spine pipes already
-  do) and rebuild the top from synthesis; a trial to global route put each port's reset register
-  beside its partition pin (`runs/own_checks.rst`). Buffers beside the slow partition inputs were tried in
-  the stage of last fixes and cost the reset path 30 ps of setup (not committed).
+  more than the view allows. A trial built through sign-off (not committed) kept each port's reset
+  registers, which then sat beside their pins, put buffers beside 703 partition inputs slower than
+  100 ps and bounded the ECO's leaf moves: it missed sign-off by 17.4 ps on stream data into
+  partition 4 and read -35.8 ps flat (`runs/own_checks.rst`). It showed the cause common to these
+  paths: synthesis merged the ports' equal stream registers, so that 320 of the RTL's 1,024
+  `in_data` registers remain and one register drives up to four partitions' pins across the
+  spine. Next: keep every register of `bsi_spine_port`, rebuild the top from synthesis and sign it
+  off; buffers at the pins are not the fix. Earlier, buffers beside 80 slow inputs cost the merged
+  reset path 30 ps (not committed).
 - Clock balance: the spine registers' means lie within 7 ps of their partitions, but seven clock
   leaves that the ECO moved a level up onto a net driven 100 to 145 um away are 34 to 58 ps late,
   and the spread of all partitions and facing registers is 90.4 ps against 25 ps. The partition
   pins alone spread 23.4 ps, so that limit also needs a tighter trunk and delay steps finer than
   the 23 ps of a `BUFx4`. Attempts so far: the delayed cluster trees of the tree stage, the
-  designed trunk, and the ECO's leaf balance on extracted parasitics.
+  designed trunk, the ECO's leaf balance on extracted parasitics, and, in the trial above, leaf
+  moves bounded to drivers within 60 um (spread of all 71.4 ps, but the pins 32.2 ps on that
+  placement). Best figure: 90.4 ps on the signed-off build; what limits it is the trunk's
+  second level as routed (its column buffers put out their edge 24 ps apart) and the 23 ps
+  step of the leaf balance.
 - Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
   the RTL change it names was not made.
 
@@ -105,8 +123,10 @@ the three are the same extraction). `make handoff-views` copies the LEF, Liberty
 netlist have the same pins and that two copies link, and `make check-handoff-bad` shows it failing
 on a LEF without `tdo`. The integration notes, the grid note and the test register description are
 `doc/integration.rst`, `doc/grid.rst` and `doc/test_register.rst`. The committed views were
-written from the signed-off build of commit 988a09e (`views/MANIFEST.rst`), and the read-back
-check passes on them.
+written from the clean rebuild of commit fd3c4a3 (`views/MANIFEST.rst`), whose databases are those
+of the signed-off build; the LEF, SDC, SS and FF views are byte-identical to the ones written
+before, and the TT view differs only in the order of two arcs of `trst_n`. The read-back check
+passes on them.
 
 ## Release 1.0
 
@@ -120,12 +140,14 @@ flow:
 - Open at release: flat timing at SS and the clock balance, both own checks, above and in
   `signoff/pending`.
 
-How the build was made: every stage of the partition and the top's stages up to detailed routing
-ran through `make`; the top's ECO stage, stage of last fixes, fill and GDS ran the same committed
-scripts one by one (`openroad ... flow/eco.tcl`, `flow/eco_post.tcl`, `flow/final.tcl`,
-`flow/gds.sh`) in a second checkout, and the scripts of every earlier stage are unchanged since
-they ran. `make signoff` from a clean checkout runs all of this in order; it has not been run end to
-end in one session.
+How the build was made: the first build ran every stage of the partition and the top's stages up
+to detailed routing through `make`, and the top's ECO stage, stage of last fixes, fill and GDS one
+by one with the same committed scripts. `make -j2 signoff THREADS=8` from a clean clone of commit
+fd3c4a3 then ran the whole of it end to end on a new machine (partition about two hours, top about
+three, each beside other runs): both final databases are byte-identical to the first build's, the
+partition's sign-off passed in that run, and the top's passed on the views written again from it
+(commit fb6d552), as above. The own checks that `make signoff` runs last stop at the clock balance,
+which fails; they were run with `make -k` and give the figures of the table.
 
 ## Tools
 
