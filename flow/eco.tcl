@@ -197,6 +197,22 @@ if {[info exists eco_clock_balance_tolerance]} {
         }
       }
       if {$parent eq {} || [$parent isDoNotTouch] || [$parent findITerm A] eq "NULL"} continue
+      # The parent's gain is read with the leaf's present wire. A move onto a
+      # net whose driver lies far from the leaf adds a wire that the gain
+      # does not show: seven leaves moved onto a net driven 100 to 145 um
+      # away came out 34 to 58 ps late. A level may bound that distance.
+      if {[info exists eco_clock_move_reach]} {
+        set grandparent {}
+        foreach other [[[$parent findITerm A] getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set grandparent [$other getInst]
+          }
+        }
+        if {$grandparent eq {}} continue
+        lassign [$grandparent getLocation] gx gy
+        set reach [ord::dbu_to_microns [expr {abs($gx - $lx) + abs($gy - $ly)}]]
+        if {$reach > $eco_clock_move_reach} continue
+      }
       set parent_name [$parent getName]
       set gain [expr {[get_property [get_pins $parent_name/Y] arrival_max_rise] - [get_property [get_pins $parent_name/A] arrival_max_rise]}]
       if {abs($offset - $gain) >= abs($offset)} continue

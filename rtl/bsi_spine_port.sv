@@ -30,18 +30,24 @@ module bsi_spine_port (
     input  logic [7:0]   bist_fail
 );
 
-  logic         reset_q;
-  logic         rst_n_q;
-  logic         in_valid_q;
-  logic         in_ctrl_q;
-  logic [127:0] in_data_q;
-  logic         in_credit_q;
-  logic         det_valid_q;
-  logic [63:0]  det_data_q;
-  logic         det_credit_q;
-  logic         bist_start_q;
-  logic         bist_done_q;
-  logic [7:0]   bist_fail_q;
+  // Every register here is kept. The ports' inputs are equal where their
+  // partitions tap the same stream stage, and synthesis merged equal
+  // registers: 320 of the 1,024 in_data registers remained, one of them
+  // driving the pins of up to four partitions, and one reset register served
+  // all eight. Flat timing at SS missed setup on those pins (-19.2 ps).
+  // Kept, each port's registers stay beside its own partition's pins.
+  (* keep *) logic         reset_q;
+  (* keep *) logic         rst_n_q;
+  (* keep *) logic         in_valid_q;
+  (* keep *) logic         in_ctrl_q;
+  (* keep *) logic [127:0] in_data_q;
+  (* keep *) logic         in_credit_q;
+  (* keep *) logic         det_valid_q;
+  (* keep *) logic [63:0]  det_data_q;
+  (* keep *) logic         det_credit_q;
+  (* keep *) logic         bist_start_q;
+  (* keep *) logic         bist_done_q;
+  (* keep *) logic [7:0]   bist_fail_q;
 
   always_ff @(posedge clk) begin
     reset_q <= ~run_sync;

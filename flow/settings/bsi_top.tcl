@@ -160,6 +160,9 @@ set eco_hold_setup_margin 15
 set eco_clock_balance_tolerance 10
 set eco_clock_delay_cell BUFx4_ASAP7_75t_L
 set eco_clock_delay_step 23
+# A late leaf moves up a level only onto a net whose driver lies within this
+# distance (um, x plus y) of the leaf's driver
+set eco_clock_move_reach 60
 # A clock leaf whose register pins spread over more than this (um, x plus y)
 # is split in two
 set eco_clock_leaf_span 80
