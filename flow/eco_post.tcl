@@ -82,6 +82,7 @@ check_placement -verbose
 
 set after [net_pins]
 set touched 0
+set changed [dict create]
 dict for {name pins} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
   set net [[ord::get_db_block] findNet $name]
@@ -89,7 +90,25 @@ dict for {name pins} $after {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  dict set changed $name 1
   incr touched
+}
+# A level may route every signal net again, keeping the guides and the clock
+# wires that the repair did not touch, as the ECO stage does: routing only
+# the changed nets, the router stopped in its second repair pass on a pin
+# without an access point (DRT-1231, the scan input of a merger register) on
+# a net that the repair had not touched
+if {[info exists post_route_all] && $post_route_all} {
+  set touched 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
 }
 puts "Post ECO: $touched nets to route again"
 global_route -end_incremental -verbose

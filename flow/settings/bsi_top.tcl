@@ -192,6 +192,9 @@ set post_hold_margin 8
 # Slew and capacitance repair margin (%) and longest wire (um)
 set post_slew_margin 10
 set post_max_wire_length 200
+# Route every signal net again after the last fixes (clock nets that they did
+# not touch keep their wires)
+set post_route_all 1
 
 # Fill
 set final_input 5_4_post
