@@ -197,18 +197,22 @@ if {[info exists eco_clock_balance_tolerance]} {
         }
       }
       if {$parent eq {} || [$parent isDoNotTouch] || [$parent findITerm A] eq "NULL"} continue
+      # A leaf moves only onto a net that a buffer drives. Moved onto clock
+      # gates' outputs, leaves left 33 ICGx1 gates driving up to nine
+      # buffers over 28 um, with 189 ps of slew and 181 ps of delay at FF
+      # behind the gate, and hold at -15.1 ps after the last fixes.
+      set grandparent {}
+      foreach other [[[$parent findITerm A] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set grandparent [$other getInst]
+        }
+      }
+      if {$grandparent eq {} || [string match ICG* [[$grandparent getMaster] getName]]} continue
       # The parent's gain is read with the leaf's present wire. A move onto a
       # net whose driver lies far from the leaf adds a wire that the gain
       # does not show: seven leaves moved onto a net driven 100 to 145 um
       # away came out 34 to 58 ps late. A level may bound that distance.
       if {[info exists eco_clock_move_reach]} {
-        set grandparent {}
-        foreach other [[[$parent findITerm A] getNet] getITerms] {
-          if {[$other isOutputSignal]} {
-            set grandparent [$other getInst]
-          }
-        }
-        if {$grandparent eq {}} continue
         lassign [$grandparent getLocation] gx gy
         set reach [ord::dbu_to_microns [expr {abs($gx - $lx) + abs($gy - $ly)}]]
         if {$reach > $eco_clock_move_reach} continue
