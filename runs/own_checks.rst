@@ -100,6 +100,102 @@ timing ends at a view pin that carries no slew limit and whose setup and hold va
 on slew, and the partition's timing ends at its own port budget. The top's pins on the same nets
 are left to the top's sign-off.
 
+Build with every port register kept (trial I, commits ea2ca19 and 5524f18; not signed off)
+-----------------------------------------------------------------------------------------
+
+The fix at the cause named below (trial of the kept reset registers) was built: ``(* keep *)`` on
+every register of ``bsi_spine_port`` (commit ea2ca19), so that synthesis no longer merges the
+ports' equal stream and reset registers. The synthesized top has 1,024 ``in_data`` registers, 128
+in each port, and 19,391 cells against 17,930 (both counted from ``synth_stats.txt``; ceiling
+26,000). ``make function spine-latency four-state`` on that RTL: bench PASS (16 items), dwell 516
+cycles, stream 6 and halo 4 cycles, coverage 99.66% lines and 98.46% branches, mutants 96.7% and
+100% of the control ones, four-state PASS, the same figures as before. The same commit bounds the
+ECO's leaf moves to drivers within 60 um, as in the trial below.
+
+The top was built by ``make bsi_top-gds THREADS=8`` from synthesis in a clean clone, with the
+partition's build copied in (its content does not change; the partition's ECO stamp was refreshed
+by hand, since ``flow/eco.tcl`` changed only under top settings). Figures from each stage's own
+report and from a sign-off run limited to ``--only slack,clocks,electrical``; ``make -k flat-timing
+check-clocks-top`` ran on that run's netlist and SPEF (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF`` and
+``CLOCKS_TOP_SPEF`` pointed at its folder) with the partition's signed-off netlist and SPEF.
+SLVT, utilization and the IR sum were not run on it, nor were drc, LVS, power, IR and the other
+sign-off checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or check
+     - Trial I
+     - Signed-off build
+   * - Placement, setup at SS
+     - -104.4 ps (25,409 cells)
+     - -137.0 ps
+   * - Tree, setup and hold
+     - +0.1 ps, +3.7 ps
+     - +0.5 ps, +0.5 ps
+   * - Global route
+     - setup +0.8 ps, hold -4.7 ps, no overflow
+     - +0.5 ps, +4.2 ps, no overflow
+   * - Detailed route
+     - 0 violations
+     - 0 violations
+   * - ECO, on the routed extraction before it
+     - setup -8.4 ps, hold -27.0 ps; clock balance 428 leaves -61.9 to +72.6 ps off, 257 delay
+       cells, 139 leaves moved up a level
+     - +8.9 ps, -4.3 ps; 395 leaves -47.5 to +39.3 ps, 285 delay cells, 7 moved
+   * - Stage of last fixes
+     - first run stopped in detailed route on DRT-1231 (no access point on the scan input of
+       ``u_merger/g_buffer[0].u_buffer/front_record[34]``, a net the repair had not touched); with
+       every signal net routed again (commit 5524f18), on the ECO's extraction setup -78.6 ps and
+       hold -38.3 ps before its repair, 0 violations after
+     - setup +19.7 ps, hold +8.0 ps
+   * - Final stage (fill), the flow's own extraction
+     - setup -34.6 ps, hold -12.7 ps
+     - setup +20.5 ps, hold +8.0 ps
+   * - Sign-off, ``slack``, ``clocks``, ``electrical`` only
+     - all three fail: setup -34.6 ps at SS on 11 merger endpoints
+       (``u_merger/priority_q[5]`` to ``u_merger/merge_q[45]``), hold -12.7 ps at FF on 3; slew
+       386.6 ps on 21 pins behind ``u_merger/u_merge_gate`` (limit 320 ps); port skew 107.6 ps at
+       ``u_merger/skid_q[44]`` (limit 47.1 ps); clock slew 78.9 ps at TT on 4 pins of the test
+       register (limit 60 ps)
+     - pass (``runs/top_signoff.rst``)
+   * - ``flat-timing`` at SS
+     - setup -34.6 ps (the merger paths above); across the spine's partition ports +132.9 ps,
+       across the halo links +210.3 ps; hold +10.0 ps, inside the partitions +13.5 ps
+     - setup -19.2 ps on partition inputs; hold +13.7 ps
+   * - ``flat-timing`` at FF
+     - setup +189.0 ps; hold -12.7 ps (the merger path above); spine ports +12.4 ps, inside
+       the partitions +4.6 ps; no boundary pin over its limits at either corner
+     - setup +175.6 ps, hold +3.5 ps
+   * - ``check-clocks-top`` at SS
+     - partition pins 234.4 to 255.2 ps (20.7 ps spread, within 25 ps); 1,848 spine registers
+       -30.8 to +32.3 ps from their partition; spread of all 63.1 ps
+     - pins 23.4 ps; registers -24.6 to +58.0 ps; spread of all 90.4 ps
+   * - ``check-clocks-top`` at FF
+     - pins 17.9 ps spread; registers -23.1 to +15.4 ps (within 25 ps); spread of all 40.2 ps
+     - pins 20.7 ps; spread of all 85.9 ps
+
+What it showed:
+
+- The kept registers remove the cause of the flat-timing misses. Each port's registers sit beside
+  its own partition, and the paths into and out of the partitions have +132.9 ps at SS in flat
+  timing, where the signed-off build read -19.2 ps. The spine registers' spread around their
+  partitions also narrowed (63.1 ps of all at SS against 90.4 ps).
+- Every remaining miss of timing, slew and port skew lies behind the merger's clock gates, and the
+  cause is in the ECO. Its clock balance moved 139 late leaves up a level, and most of them onto
+  the output of a clock gate: 33 ``ICGx1`` gates, which each drove one buffer after the tree
+  stage, then drove up to nine buffers over up to 28 um (189 ps of slew and 181 ps of delay at FF
+  behind ``u_merger/u_merge_gate`` in the hold report of the stage of last fixes). The gain that the move reads is the parent buffer's delay
+  with its present load, and an x1 gate with nine loads is far slower. Commit 6360b8a lets a leaf
+  move only onto a net that a buffer drives; with it, the ECO on the same routed database moved
+  no leaf, and its run went on through detailed routing, as recorded in the README.
+- The clock slew at TT is on a test-clock net that the placement's repair gave 14 register clock
+  pins and 8 buffer inputs over 63 um. The ECO splits a test-clock net only when it has more than
+  20 register clock pins, and counts no buffer inputs, so this net kept one driver. It is not
+  fixed yet.
+- The first run of the stage of last fixes stopped on a pin without an access point, which the
+  ECO stage had met before; the stage now routes every signal net again as the ECO stage does.
+
 Clean rebuild of the signed-off build (fd3c4a3)
 -----------------------------------------------
 

@@ -32,3 +32,5 @@ trial-G,bsi_top,global route,-128.1,-239.8,5.0,0,not run,4083.0,26547,after ee5c
 rebuild,bsi_partition,sign-off,10.2,0.0,4.4,0,0 (drc),7081.1,44446,fd3c4a3,make -j2 signoff from a clean clone on a new machine; SIGNOFF PASS (28 checks); final database byte-identical to the signed-off one
 rebuild,bsi_top,final,20.5,0.0,8.0,0,0 (router),4215.4,27749,fd3c4a3,same make run (last fixes +19.7 ps before fill); ECO clock balance and every stage figure as in the signed-off build; final database byte-identical (SHA-256 in views/MANIFEST.rst)
 trial-H,bsi_top,final,-17.4,-34.9,7.4,0,0 (router),4277.7,28422,after fd3c4a3,last fixes read +15.6 ps with the new buffers' nets not in its extraction; kept reset registers + BUFx4 beside 703 partition inputs over 100 ps + leaf moves within 60 um (not committed); sign-off setup -17.4 ps on g_port[2].in_data[82] to partition 4 and one slew pin at 323.7 ps; flat SS -35.8 ps; clock spread 71.4 ps
+trial-I,bsi_top,global route,0.8,0.0,-4.7,0,not run,4433.2,28541,ea2ca19,every bsi_spine_port register kept (1024 in_data registers; 19391 synthesized cells); placement -104.4 ps; detailed route 0 violations
+trial-I,bsi_top,final,-34.6,-189.4,-12.7,0,0 (router),4671.1,30815,5524f18,ECO moved 139 clock leaves onto clock gate outputs (33 ICGx1 gates then drove up to nine buffers); every miss behind the merger's gates; flat SS across the spine ports +132.9 ps; clock spread of all 63.1 ps SS and 40.2 ps FF; sign-off run limited to slack/clocks/electrical fails all three (not signed off)

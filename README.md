@@ -18,6 +18,17 @@ checks still miss on that build: flat timing across the hierarchy at SS (-19.2 p
 partition inputs) and the clock balance between the partitions and the spine registers (90.4 ps
 against 25 ps). They are listed below and in `signoff/pending`.
 
+**The current flow is ahead of the signed-off build and is not signed off.** Commit ea2ca19 keeps
+every register of `bsi_spine_port`, the fix at the cause of the flat-timing misses, and commits
+5524f18 and 6360b8a change the stage of last fixes and the ECO's clock balance. The first build
+with the kept registers (trial I, `runs/own_checks.rst`) read +132.9 ps across the spine's
+partition ports in flat timing at SS, where the signed-off build reads -19.2 ps, but failed
+sign-off's slack, clocks and electrical checks behind the merger's clock gates, a fault of the
+ECO that commit 6360b8a removes. That commit's build has not been taken through sign-off. Until it
+is, `views/`, `runs/signoff.csv` and the figures below are those of the signed-off build, and
+`make signoff` on the current flow builds a different top, whose `rebuilt` check fails until its
+views are written again.
+
 ![routed top: partitions, spine and channels, with the clock trunk highlighted](runs/bsi_top_routed.png)
 
 ## Targets and results
@@ -54,8 +65,8 @@ the bank power figure are estimates.
 | SLVT share | at most 28% | 0.13% partition, 0.86% top | `make check-slvt` |
 | Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the signed-off top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); release run **SIGNOFF PASS**, 31; clean rebuild (fb6d552 views): **SIGNOFF PASS**, 31 | `runs/top_signoff.rst` |
-| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **fails at SS**: setup -19.2 ps on 3 partition inputs; hold +13.7 ps; FF passes (setup +175.6, hold +3.5 ps); no boundary pin over its limits | `make flat-timing` (`runs/own_checks.rst`) |
-| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -24.6 to +58.0 ps from their partition at SS, 90.4 ps spread of all (85.9 at FF); means within 7 ps | `make check-clocks-top` (`runs/own_checks.rst`) |
+| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **fails at SS**: setup -19.2 ps on 3 partition inputs; hold +13.7 ps; FF passes (setup +175.6, hold +3.5 ps); no boundary pin over its limits. Trial I (kept port registers, not signed off): +132.9 ps across the spine's partition ports at SS, misses only behind the merger's gates (-34.6 ps SS, -12.7 ps hold FF) | `make flat-timing` (`runs/own_checks.rst`) |
+| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -24.6 to +58.0 ps from their partition at SS, 90.4 ps spread of all (85.9 at FF); means within 7 ps. Trial I (not signed off): pins 20.7 ps, registers -30.8 to +32.3 ps, spread of all 63.1 ps at SS (40.2 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
 
 ## Closed and open
 
@@ -71,40 +82,45 @@ gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid,
 hold, slew, drc and LVS pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
 test register description and integration notes are in `doc/`.
 
-RTL freeze was declared at commit e59d4c4. Two changes came after it, each with its reason:
+RTL freeze was declared at commit e59d4c4. Three changes came after it, each with its reason:
 `bsi_spine_pipe` marks its registers `keep`, because synthesis had merged the intake's and the
 scheduler's hold pipes into one register at the centre of the spine (`runs/top_route.rst`); and the
 east ports got two-entry skid buffers (`u_det_edge`, `u_beam_edge`, commits 3fe6fa9 and 66e4249),
 because the first full sign-off run missed setup by 34.5 ps on `beam_ready` into a scheduler
 register 570 um from its pin while `det_ready` fanned out into 64 registers along the spine. They
 cost one cycle on each east port and no throughput, and their review is in `doc/design_review.rst`
-(T1 to T7).
+(T1 to T7). Commit ea2ca19 marks every register of `bsi_spine_port` `keep`, because synthesis had
+merged the ports' equal stream and reset registers (320 of the 1,024 `in_data` registers were
+left, one driving the pins of up to four partitions), which flat timing at SS read as -19.2 ps.
+It changes no cycle: bench, mutants, coverage, the spine latencies and the four-state run give the
+same figures as before (`runs/own_checks.rst`). It is not in release 1.0.
 
 Open, with their figures in `signoff/pending` (own checks on the signed-off build; sign-off
-itself holds nothing open):
-- Flat timing at SS misses setup by 19.2 ps on three partition inputs that the partition views time
-  at +26 to +56 ps. Two are the `rst_n` pins of partitions 7 and 0: synthesis merged the eight
-  ports' equal reset registers into one, which the placer put 440 um from those pins. The third is
-  `in_valid` of partition 4, whose 189 ps edge slows the partition's input hold cell by about 75 ps
-  more than the view allows. A trial built through sign-off (not committed) kept each port's reset
-  registers, which then sat beside their pins, put buffers beside 703 partition inputs slower than
-  100 ps and bounded the ECO's leaf moves: it missed sign-off by 17.4 ps on stream data into
-  partition 4 and read -35.8 ps flat (`runs/own_checks.rst`). It showed the cause common to these
-  paths: synthesis merged the ports' equal stream registers, so that 320 of the RTL's 1,024
-  `in_data` registers remain and one register drives up to four partitions' pins across the
-  spine. Next: keep every register of `bsi_spine_port`, rebuild the top from synthesis and sign it
-  off; buffers at the pins are not the fix. Earlier, buffers beside 80 slow inputs cost the merged
-  reset path 30 ps (not committed).
-- Clock balance: the spine registers' means lie within 7 ps of their partitions, but seven clock
-  leaves that the ECO moved a level up onto a net driven 100 to 145 um away are 34 to 58 ps late,
-  and the spread of all partitions and facing registers is 90.4 ps against 25 ps. The partition
-  pins alone spread 23.4 ps, so that limit also needs a tighter trunk and delay steps finer than
-  the 23 ps of a `BUFx4`. Attempts so far: the delayed cluster trees of the tree stage, the
-  designed trunk, the ECO's leaf balance on extracted parasitics, and, in the trial above, leaf
-  moves bounded to drivers within 60 um (spread of all 71.4 ps, but the pins 32.2 ps on that
-  placement). Best figure: 90.4 ps on the signed-off build; what limits it is the trunk's
-  second level as routed (its column buffers put out their edge 24 ps apart) and the 23 ps
-  step of the leaf balance.
+of that build holds nothing open, and the current flow is not yet signed off):
+- Flat timing at SS misses setup by 19.2 ps on three partition inputs of the signed-off build.
+  The cause common to them is that synthesis merged the ports' equal registers: one reset
+  register for all eight ports, placed 440 um from partitions 7 and 0, and 320 of the RTL's 1,024
+  `in_data` registers, one of them driving up to four partitions' pins across the spine. Buffers
+  at the slow pins were tried twice and are not the fix (`runs/own_checks.rst`). Commit ea2ca19
+  keeps every register of `bsi_spine_port`; its first build (trial I) read +132.9 ps at SS and
+  +12.4 ps of hold at FF across the spine's partition ports, and +13.5 and +4.6 ps of hold inside
+  the partitions. Its only misses lay behind the merger's clock gates: the ECO's clock balance
+  had moved 139 late leaves up a level, most of them onto the outputs of `ICGx1` gates, which
+  then drove up to nine buffers (setup -34.6 ps, hold -12.7 ps, slew 386.6 ps and port skew
+  107.6 ps at sign-off). Commit 6360b8a lets a leaf move only onto a net that a buffer drives;
+  on the same routed database its ECO moved no leaf. Next: build that commit through the stage
+  of last fixes, fill and GDS, write the views and sign it off with `--record`.
+- Trial I also failed clock slew at TT (78.9 ps on 4 test-register pins, limit 60 ps): a
+  test-clock net with 14 register clock pins and 8 buffer inputs over 63 um, which the ECO does
+  not split because it counts only register clock pins against its bound of 20. Not fixed yet.
+- Clock balance: 90.4 ps against 25 ps on the signed-off build, where seven clock leaves that the
+  ECO moved onto a net driven 100 to 145 um away are 34 to 58 ps late and the partition pins
+  spread 23.4 ps. Trial I, with the kept registers and leaf moves bounded to 60 um, read the
+  pins at 20.7 ps, the registers -30.8 to +32.3 ps from their partition and a spread of all of
+  63.1 ps at SS (40.2 ps at FF). What limits it is the trunk's second level as routed (its column
+  buffers put out their edge about 24 ps apart) and the 23 ps step of the ECO's leaf balance
+  (`BUFx4`); a finer delay step and a trim of the trunk's column buffers on extracted arrivals
+  are not yet tried.
 - Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
   the RTL change it names was not made.
 
