@@ -188,11 +188,17 @@ What it showed:
   behind ``u_merger/u_merge_gate`` in the hold report of the stage of last fixes). The gain that the move reads is the parent buffer's delay
   with its present load, and an x1 gate with nine loads is far slower. Commit 6360b8a lets a leaf
   move only onto a net that a buffer drives; with it, the ECO on the same routed database moved
-  no leaf, and its run went on through detailed routing, as recorded in the README.
+  no leaf.
 - The clock slew at TT is on a test-clock net that the placement's repair gave 14 register clock
   pins and 8 buffer inputs over 63 um. The ECO splits a test-clock net only when it has more than
-  20 register clock pins, and counts no buffer inputs, so this net kept one driver. It is not
-  fixed yet.
+  20 register clock pins, and counts no buffer inputs, so this net kept one driver. Commit
+  7167662 counts every load of the net against the bound.
+- The ECO of commit 7167662 ran on trial I's routed database: the test-clock net above (18
+  register clock pins by its count) split in two, the clock balance line as in trial I but with
+  no leaf moved, 0 routing violations, and its own report, read before extraction, setup +16.6 ps
+  and hold +10.0 ps. Trial I's ECO report read +17.9 and +10.0 ps and its extracted result was far
+  worse, so these figures judge nothing yet. The stage of last fixes, fill, views and sign-off of
+  that build have not run.
 - The first run of the stage of last fixes stopped on a pin without an access point, which the
   ECO stage had met before; the stage now routes every signal net again as the ECO stage does.
 

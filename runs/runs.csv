@@ -34,3 +34,4 @@ rebuild,bsi_top,final,20.5,0.0,8.0,0,0 (router),4215.4,27749,fd3c4a3,same make r
 trial-H,bsi_top,final,-17.4,-34.9,7.4,0,0 (router),4277.7,28422,after fd3c4a3,last fixes read +15.6 ps with the new buffers' nets not in its extraction; kept reset registers + BUFx4 beside 703 partition inputs over 100 ps + leaf moves within 60 um (not committed); sign-off setup -17.4 ps on g_port[2].in_data[82] to partition 4 and one slew pin at 323.7 ps; flat SS -35.8 ps; clock spread 71.4 ps
 trial-I,bsi_top,global route,0.8,0.0,-4.7,0,not run,4433.2,28541,ea2ca19,every bsi_spine_port register kept (1024 in_data registers; 19391 synthesized cells); placement -104.4 ps; detailed route 0 violations
 trial-I,bsi_top,final,-34.6,-189.4,-12.7,0,0 (router),4671.1,30815,5524f18,ECO moved 139 clock leaves onto clock gate outputs (33 ICGx1 gates then drove up to nine buffers); every miss behind the merger's gates; flat SS across the spine ports +132.9 ps; clock spread of all 63.1 ps SS and 40.2 ps FF; sign-off run limited to slack/clocks/electrical fails all three (not signed off)
+trial-I-eco,bsi_top,ECO,16.6,0.0,10.0,0,0 (router),4594.3,30065,7167662,ECO of the fixed flow on trial I's routed database: no clock leaf moved; test-clock net split in two; its own report before extraction (trial I's read +17.9/+10.0 and its extraction was far worse); later stages not run

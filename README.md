@@ -20,11 +20,14 @@ against 25 ps). They are listed below and in `signoff/pending`.
 
 **The current flow is ahead of the signed-off build and is not signed off.** Commit ea2ca19 keeps
 every register of `bsi_spine_port`, the fix at the cause of the flat-timing misses, and commits
-5524f18 and 6360b8a change the stage of last fixes and the ECO's clock balance. The first build
+5524f18, 6360b8a and 7167662 change the stage of last fixes and the ECO's clock trees. The first build
 with the kept registers (trial I, `runs/own_checks.rst`) read +132.9 ps across the spine's
 partition ports in flat timing at SS, where the signed-off build reads -19.2 ps, but failed
 sign-off's slack, clocks and electrical checks behind the merger's clock gates, a fault of the
-ECO that commit 6360b8a removes. That commit's build has not been taken through sign-off. Until it
+ECO that commit 6360b8a removes. The build of commit 7167662 has reached the end of its ECO stage
+(from trial I's routed database: no leaf moved, 0 routing violations, and the stage's own report,
+read before extraction, setup +16.6 ps and hold +10.0 ps, where trial I's read +17.9 and +10.0);
+its stage of last fixes, fill, views and sign-off have not run. Until it
 is, `views/`, `runs/signoff.csv` and the figures below are those of the signed-off build, and
 `make signoff` on the current flow builds a different top, whose `rebuilt` check fails until its
 views are written again.
@@ -112,7 +115,9 @@ of that build holds nothing open, and the current flow is not yet signed off):
   of last fixes, fill and GDS, write the views and sign it off with `--record`.
 - Trial I also failed clock slew at TT (78.9 ps on 4 test-register pins, limit 60 ps): a
   test-clock net with 14 register clock pins and 8 buffer inputs over 63 um, which the ECO does
-  not split because it counts only register clock pins against its bound of 20. Not fixed yet.
+  not split because it counted only register clock pins against its bound of 20. Commit 7167662
+  counts every load; in its ECO run the net, with 18 register clock pins, was split in two.
+  Not yet built through sign-off.
 - Clock balance: 90.4 ps against 25 ps on the signed-off build, where seven clock leaves that the
   ECO moved onto a net driven 100 to 145 um away are 34 to 58 ps late and the partition pins
   spread 23.4 ps. Trial I, with the kept registers and leaf moves bounded to 60 um, read the
