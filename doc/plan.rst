@@ -672,6 +672,16 @@ split in two. On the signed-off build the means of the spine registers that face
 lie within 7 ps of it at SS, and their spread, the pins' spread and the registers' offsets from
 their partition are in ``runs/top_clock.rst`` and ``runs/own_checks.rst``.
 
+Whole delay cells leave each leaf up to half a cell off its target, and the trunk's routed branch
+nets are less equal than its layout, so a last stage trims the tree on the extraction of the
+finished route. A column whose partition pins arrive early gets delay cells ahead of its trunk leaf
+buffer until it is within half a cell of the latest column, and then the delay cells and the leaf
+buffer are sized until the pins come nearest it. Each free spine leaf (one with no clock gate above
+it) is then handled the same way against its column's target, where an early leaf gains delay cells
+and a late one loses one. Every size is timed in place, and none may take a clock pin's slew at SS
+above 50 ps where it was below. The hold and setup repair of the last fixes runs again afterwards,
+and only the nets whose cells changed are routed again.
+
 Port budgets count from the mean clock arrival at the registers, as the timing chapter sets them, so
 the east and west port registers pay only for their spread about that mean, not for the insertion.
 

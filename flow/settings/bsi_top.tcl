@@ -196,8 +196,21 @@ set post_max_wire_length 200
 # not touch keep their wires)
 set post_route_all 1
 
+# Clock trim
+# A column or leaf more than the tolerance (ps) off its target is trimmed,
+# and no trim may take a clock pin's slew at SS over the bound (ps) where it
+# was below it. An early one gets delay cells (the last of the list, about
+# the step in ps at SS), at most this many ahead of one buffer.
+set trim_tolerance 2
+set trim_slew 50
+set trim_delay_step 20
+set trim_chain_length 3
+set trim_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set trim_trunk_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trim_leaf_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # Fill
-set final_input 5_4_post
+set final_input 5_5_trim
 # Cells of each threshold, since the placer keeps implants apart
 set fill_cells {}
 foreach vt {L R SL} {
