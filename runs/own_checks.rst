@@ -202,6 +202,59 @@ What it showed:
 - The first run of the stage of last fixes stopped on a pin without an access point, which the
   ECO stage had met before; the stage now routes every signal net again as the ECO stage does.
 
+Build of commit 7167662 and the clock trim (not signed off)
+---------------------------------------------------------
+
+The ECO database of commit 7167662 (trial I's routed database) went on through ``make
+bsi_top-gds THREADS=8``: the stage of last fixes read setup +16.7 ps and hold +8.0 ps before
+extraction with 0 routing violations, and the final stage read setup -3.9 ps and hold +0.3 ps on
+the flow's extraction. A sign-off run limited to ``--only slack,clocks,electrical`` passed clocks
+and electrical and failed slack by the same -3.9 ps at SS, on one clock-gating check:
+``u_merger/g_buffer[3].u_buffer/front_record[47]`` to the enable of a gate of ``g_buffer[1]``.
+``make check-clocks-top`` on that run's SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Partition pins
+     - Worst spine register from its partition
+     - Spread of all
+   * - SS
+     - 245.3 to 268.3 ps (23.1 ps)
+     - +34.4 ps (``g_port[3].u_port.det_data_q[8]``)
+     - 64.1 ps (fail, limit 25 ps)
+   * - FF
+     - 165.5 to 185.4 ps (20.0 ps)
+     - -21.8 ps
+     - 41.9 ps (fail)
+
+The pins' spread comes from the trunk's routed branch nets, which read 11.8 to 34.5 ps of wire
+delay for equal lengths, and the registers' offsets from the ECO's whole-cell steps (23 ps). The
+stage ``flow/clock_trim.tcl`` (commit 02e6103) trims both on the extraction of the finished route.
+Its first build, from the same database of last fixes (4 threads for the trim), gave
+in its own log: partition pins 248.6 to 271.6 ps before and 269.4 to 270.9 ps after (3 columns
+trimmed), 227 free leaves -26.8 to +16.5 ps before and -10.0 to +14.0 ps after (164 trimmed, 40
+delay cells), hold repair 46 cells, 479 nets routed again with 0 violations, final stage setup
+-1.4 ps and hold +1.6 ps. Its full sign-off run (``--record``, not committed) passed 25 checks and
+failed five:
+
+- ``routing``, ``lvs`` and ``parasitics``: 11 of the trim's new nets were left open. The router's
+  incremental mode had been started after the trim, so it saw only the nets that the later hold
+  repair changed. Commit 02e6103 starts it before the trim. The rebuild with that fix had routed
+  with 0 violations when the session ended, and its fill, views and sign-off did not run.
+- ``slack``: setup -1.4 ps at SS on the same class of path as above,
+  ``u_merger/g_buffer[0].u_buffer/front_record[47]`` to a gate enable of ``g_buffer[5]``. The
+  launch register sits behind its own gate on column 1 (clock 589 ps) and the capturing gate at the
+  top of its group on column 2 (379 ps), and the gate's setup is 78 ps. The trim's repair read
+  +15.6 ps before routing.
+- ``levels``: the partition's signed-off report predates commit ea2ca19, which changed
+  ``rtl/bsi_spine_port.sv``, a file that the partition's sign-off also reads. The partition's
+  sign-off has to be run again on the current commit.
+
+The own clock check refused that run's SPEF because of the 11 open nets, so the trim's effect on
+the clock balance is so far measured only by the stage's own log, without the SDC's derates.
+
 Clean rebuild of the signed-off build (fd3c4a3)
 -----------------------------------------------
 

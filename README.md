@@ -24,10 +24,13 @@ every register of `bsi_spine_port`, the fix at the cause of the flat-timing miss
 with the kept registers (trial I, `runs/own_checks.rst`) read +132.9 ps across the spine's
 partition ports in flat timing at SS, where the signed-off build reads -19.2 ps, but failed
 sign-off's slack, clocks and electrical checks behind the merger's clock gates, a fault of the
-ECO that commit 6360b8a removes. The build of commit 7167662 has reached the end of its ECO stage
-(from trial I's routed database: no leaf moved, 0 routing violations, and the stage's own report,
-read before extraction, setup +16.6 ps and hold +10.0 ps, where trial I's read +17.9 and +10.0);
-its stage of last fixes, fill, views and sign-off have not run. Until it
+ECO that commit 6360b8a removes. The build of commit 7167662 failed sign-off's slack by 3.9 ps at SS on one clock-gating
+check in the merger (clocks and electrical passed), with a clock spread of all of 64.1 ps. Commit
+02e6103 adds a clock trim stage after the last fixes; its first build brought the partition pins
+from 23.0 to 1.5 ps of spread in the stage's own log, but left 11 of its new nets open (fixed in
+the same commit, not yet rebuilt), missed setup by 1.4 ps on the same class of merger path, and
+showed that the partition's sign-off must be run again, since commit ea2ca19 changed a file that
+it reads (`runs/own_checks.rst`). Until it
 is, `views/`, `runs/signoff.csv` and the figures below are those of the signed-off build, and
 `make signoff` on the current flow builds a different top, whose `rebuilt` check fails until its
 views are written again.
