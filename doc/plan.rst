@@ -682,6 +682,11 @@ and a late one loses one. Every size is timed in place, and none may take a cloc
 above 50 ps where it was below. The hold and setup repair of the last fixes runs again afterwards,
 and only the nets whose cells changed are routed again.
 
+The trim times its edits on the extraction of the route before it, so a closure stage extracts the
+trimmed route once more and repairs setup by sizing and pin swaps, with registers and clock gates
+kept as they are so that no clock net changes, then hold with hold cells, and routes again only the
+nets whose pins changed.
+
 Port budgets count from the mean clock arrival at the registers, as the timing chapter sets them, so
 the east and west port registers pay only for their spread about that mean, not for the insertion.
 

@@ -70,6 +70,7 @@ $(eval $(call stamp,bsi_top-drt,$(call stage_inputs,bsi_top,Routing,drt.tcl)))
 $(eval $(call stamp,bsi_top-eco,$(call stage_inputs,bsi_top,ECO,eco.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-post,$(call stage_inputs,bsi_top,Last fixes,eco_post.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-trim,$(call stage_inputs,bsi_top,Clock trim,clock_trim.tcl extract.tcl)))
+$(eval $(call stamp,bsi_top-close,$(call stage_inputs,bsi_top,Closure,eco_close.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Fill,final.tcl)))
 $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 
@@ -196,7 +197,10 @@ $(TOP)/5_4_post.odb: $(TOP)/5_3_eco.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/b
 $(TOP)/5_5_trim.odb: $(TOP)/5_4_post.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-trim
 	$(call run_openroad,bsi_top,$(TOP)/trim,clock_trim.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_5_trim.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
+$(TOP)/5_6_close.odb: $(TOP)/5_5_trim.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-close
+	$(call run_openroad,bsi_top,$(TOP)/close,eco_close.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_6_close.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
 	$(call run_openroad,bsi_top,$(TOP)/final,final.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_top-gds

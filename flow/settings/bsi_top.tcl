@@ -209,8 +209,14 @@ set trim_delay_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUF
 set trim_trunk_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set trim_leaf_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# Closure
+# Setup and hold margins (ps) of the repair on the trimmed database's own
+# extraction, as in the last fixes
+set close_setup_margin 15
+set close_hold_margin 8
+
 # Fill
-set final_input 5_5_trim
+set final_input 5_6_close
 # Cells of each threshold, since the placer keeps implants apart
 set fill_cells {}
 foreach vt {L R SL} {
