@@ -1,6 +1,25 @@
 Partition sign-off
 ==================
 
+Run again on the checkout of commit 78016c3
+-------------------------------------------
+
+Commit ea2ca19 changed ``rtl/bsi_spine_port.sv``, a file that the partition's sign-off also reads,
+so the top's ``levels`` check needs a partition report newer than it. ``signoff run
+signoff/bsi_partition.toml -j 6 --record --out build/signoff/bsi_partition`` ran on the partition's
+final databases (the same databases as before: the partition's flow and RTL did not change) in the
+checkout of the closure stage's commit:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsi_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 15 recorded figures are the ones committed before, to the last digit (setup +10.2 ps at SS,
+hold +4.4 ps at FF, 9.44 mW, die 22,544 um²). The top's sign-off on the same checkout then passed
+``levels``.
+
 Clean rebuild by make on a new machine
 --------------------------------------
 

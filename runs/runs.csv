@@ -35,3 +35,7 @@ trial-H,bsi_top,final,-17.4,-34.9,7.4,0,0 (router),4277.7,28422,after fd3c4a3,la
 trial-I,bsi_top,global route,0.8,0.0,-4.7,0,not run,4433.2,28541,ea2ca19,every bsi_spine_port register kept (1024 in_data registers; 19391 synthesized cells); placement -104.4 ps; detailed route 0 violations
 trial-I,bsi_top,final,-34.6,-189.4,-12.7,0,0 (router),4671.1,30815,5524f18,ECO moved 139 clock leaves onto clock gate outputs (33 ICGx1 gates then drove up to nine buffers); every miss behind the merger's gates; flat SS across the spine ports +132.9 ps; clock spread of all 63.1 ps SS and 40.2 ps FF; sign-off run limited to slack/clocks/electrical fails all three (not signed off)
 trial-I-eco,bsi_top,ECO,16.6,0.0,10.0,0,0 (router),4594.3,30065,7167662,ECO of the fixed flow on trial I's routed database: no clock leaf moved; test-clock net split in two; its own report before extraction (trial I's read +17.9/+10.0 and its extraction was far worse); later stages not run
+build-U,bsi_top,clock trim,15.6,0.0,8.0,0,0 (router),4640.1,30506,02e6103,trim's own report on the parasitics of the route before it; pins 248.6-271.6 -> 269.4-270.9 ps; 164 leaves trimmed; 479 nets routed again
+build-U,bsi_top,final,-1.7,-1.7,1.7,0,0 (router),4640.1,30506,02e6103,final extraction after the trim; signoff --only slack/clocks/electrical/parasitics: slack -1.69 ps SS on a merger clock-gate enable (clktrunk_0_1 branch +22 ps after its input net was routed again); clocks electrical parasitics pass
+build-U,bsi_top,closure,16.3,0.0,8.0,0,0 (router),4644.5,30548,78016c3,setup sizing on the trimmed route's extraction (16 resized 2 swapped) and 42 hold cells; 121 nets routed again none of them clock nets
+build-U,bsi_top,sign-off,16.3,0.0,8.0,0,0 (drc on 468 windows),4562.1,30548,78016c3,SIGNOFF PASS 30 checks (--record); clock slew 57.2 ps TT; port skew 24.1 ps; IR 0.90% (estimate); own checks: flat timing passes SS/FF (+14.9/+183.5 setup) and IR sum 1.430%; clock balance fails (spread of all 49.3 ps SS)

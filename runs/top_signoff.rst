@@ -1,6 +1,70 @@
 Top sign-off
 ============
 
+Build of the closure stage's flow, commit 78016c3 (SIGNOFF PASS)
+-----------------------------------------------------------------
+
+This build continues the one of commit 7167662 (``runs/own_checks.rst``): its databases up to the
+stage of last fixes are that build's, and ``make bsi_top-gds THREADS=8`` in a checkout of commit
+78016c3 found every earlier stage up to date by its content stamps and ran the clock trim, the new
+closure stage, fill and GDS. The partition is the signed-off one; its sign-off was run again in
+full on the same checkout with ``--record`` (``signoff run signoff/bsi_partition.toml -j 6 --record
+--out build/signoff/bsi_partition``): SIGNOFF PASS, 28 checks, the same 15 recorded figures as
+before (setup +10.2 ps, hold +4.4 ps, 9.44 mW).
+
+The clock trim's build with the fix for its open nets routed 479 nets again with 0 violations. Its
+final stage read setup -1.7 ps at SS, and a sign-off run limited to ``--only
+slack,clocks,electrical,parasitics`` (own ``--out``) passed clocks, electrical and parasitics and
+failed slack by the same -1.69 ps, on the clock-gating check from
+``u_merger/g_buffer[0].u_buffer/front_record[47]`` to the enable of
+``g_buffer[5].u_buffer/g_entry[1].u_gate.u_icg``. The trim's own report had read +15.57 ps on the
+same path. The difference is on the launch side: the branch buffer ``clktrunk_0_1`` read 66.6 ps
+(cell and input wire) in the trim and 89.0 ps after it. The trim had resized that buffer, and its
+input net ``clknet_clktrunk_0``, routed again, went from 14 resistor segments and 3.6 kOhm to 98
+segments and 6.1 kOhm (extracted SPEF of the stage before the trim and of the final stage), with
+31.8 um of M2 in all, in hops of about 3 um along its M4 run, and 152 vias, where its first route
+had 0.4 um of M2 (wire read from both databases by a script of our own). The trim's own figures rest on
+the parasitics of the route before it, so the closure stage (``flow/eco_close.tcl``) extracts the
+trimmed route and repairs on it:
+
+.. code-block:: text
+
+   Closure: 6728 registers and clock gates kept
+   [INFO RSZ-0094] Found 14 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 16 instances: 5 up, 0 up match, 0 down, 11 VT
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   [INFO RSZ-0032] Inserted 42 hold buffers.
+   Closure: 121 nets to route again, 0 of them clock nets
+   [INFO DRT-0199]   Number of violations = 0.
+
+The final stage then read setup +16.3 ps and hold +8.0 ps on the flow's extraction. ``make
+handoff-views THREADS=8`` wrote the views of this build into ``views/``, and the full sign-off run
+``signoff run signoff/bsi_top.toml -j 7 --record --out build/signoff/bsi_top`` gave:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 565 s
+   PASS  clocks       16 of 16 items passed, 724 s
+   PASS  ir           2 of 2 items passed, 1104 s
+   PASS  routing      6 of 6 items passed, 1368 s
+   PASS  drc          3 of 3 items passed, 4172 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS bsi_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures (``runs/signoff.csv`` is this run's):
+
+- setup +16.3 ps at SS (``u_beam_edge/sent_data[23]`` to ``u_return.u_tag.data_q[0][19]``), +140.9
+  ps at TT, +190.7 ps at FF; hold +11.4 ps at SS and +8.0 ps at FF (a scan hop in
+  ``u_detection/g_link[0]``);
+- clock slew 57.2 ps at TT on ``g_port[3].u_port.in_data_q[69]`` (limit 60 ps); port skew 24.1 ps at
+  SS (limit 47.1 ps); mean clock arrival 544.6 ps at SS;
+- IR drop 0.90% (VSS) and 0.84% (VDD), power 89.49 mW at TT, 75.56 mW of it in the banks: estimates,
+  since the bank power rests on the macro power figure;
+- drc on 468 of the die's 2,340 windows, 0 violations; die 227,067 um² against the goal of 228,000.
+
+``drc`` with another ``--seed`` was not run on this build.
+
 Clean rebuild by make on a new machine (SIGNOFF PASS)
 -----------------------------------------------------
 
