@@ -39,3 +39,4 @@ build-U,bsi_top,clock trim,15.6,0.0,8.0,0,0 (router),4640.1,30506,02e6103,trim's
 build-U,bsi_top,final,-1.7,-1.7,1.7,0,0 (router),4640.1,30506,02e6103,final extraction after the trim; signoff --only slack/clocks/electrical/parasitics: slack -1.69 ps SS on a merger clock-gate enable (clktrunk_0_1 branch +22 ps after its input net was routed again); clocks electrical parasitics pass
 build-U,bsi_top,closure,16.3,0.0,8.0,0,0 (router),4644.5,30548,78016c3,setup sizing on the trimmed route's extraction (16 resized 2 swapped) and 42 hold cells; 121 nets routed again none of them clock nets
 build-U,bsi_top,sign-off,16.3,0.0,8.0,0,0 (drc on 468 windows),4562.1,30548,78016c3,SIGNOFF PASS 30 checks (--record); clock slew 57.2 ps TT; port skew 24.1 ps; IR 0.90% (estimate); own checks: flat timing passes SS/FF (+14.9/+183.5 setup) and IR sum 1.430%; clock balance fails (spread of all 49.3 ps SS)
+trial-V,bsi_top,final,21.9,0.0,8.0,0,0 (router),4646.4,30558,after 78016c3,trim with its incremental route held to M4-M7 (flow layers back for the detailed route after DRT-0255); not committed; sign-off limited run: hold -5.1 ps FF; clock pins 46.2 ps apart and spread of all 80.0 ps SS (worse than build-U)

@@ -49,7 +49,7 @@ power figure are estimates.
 | Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 0.903% (VSS), sum with the partition 1.430% (1.787% at 1.25 times); block power 89.49 mW | top sign-off run, `make check-ir` |
 | Top DRC | no class beyond a stock block's | passes on the default draw (468 of 2,340 windows); `--seed 2` passed on the build of release 1.0 and was not run on this build | top sign-off run (`runs/top_signoff.rst`) |
 | SLVT share | at most 28% | 0.13% partition, 0.57% top | `make check-slvt` |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,425 to 1,426 at the top; shift passes on the routed partition and the signed-off top (68 chains) | `scripts/scan_shift/run_shift.py`, `runs/scan.rst` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,645 to 1,646 at the top; shift passes on the routed partition and on the signed-off top of commit 78016c3's flow (68 chains) | `make scan-shift` (`scripts/scan_shift/run_shift.py`), `runs/scan.rst` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); no release run on this build (release 1.0: 31 on the build of 988a09e) | `runs/top_signoff.rst` |
 | Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **passes**: SS setup +14.9 ps (spine ports +129.5 ps), hold +11.4 ps; FF setup +183.5 ps, hold +3.2 ps; no boundary pin over its limits (the build of release 1.0 read -19.2 ps at SS) | `make flat-timing` (`runs/own_checks.rst`) |
 | Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -26.5 to +24.0 ps from their partition at SS, 49.3 ps spread of all (40.1 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
