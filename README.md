@@ -89,8 +89,10 @@ Open, with its figures in `signoff/pending` (sign-off of the current build holds
   extraction of the route before it (pins within 1.5 ps, leaves -10.0 to +14.0 ps in its log), but
   the nets that it routed again came out different: a trunk branch net gained 2.5 kOhm in M2 hops
   and vias and moved its column 22 ps, and another got 100 um of M2 guide from the router's
-  incremental mode although the flow sets M4 to M7 for clock nets (`runs/own_checks.rst`). Next:
-  hold the trim's routes on the clock layers and trim a second time on the new extraction.
+  incremental mode although the flow sets M4 to M7 for clock nets (`runs/own_checks.rst`). Two
+  trials did not help and are not committed: holding the trim's route to M4 to M7 (80.0 ps) and
+  a second trim on the new extraction (47.7 ps, pins 33.6 ps apart). Next: trim by sizing in
+  place only, or route the trunk's branch nets by script.
 - `drc` with another `--seed` and a release run were not run on the current build; a clean
   rebuild of the current commit by `make signoff` was not run either.
 - Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
