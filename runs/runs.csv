@@ -40,4 +40,4 @@ build-U,bsi_top,final,-1.7,-1.7,1.7,0,0 (router),4640.1,30506,02e6103,final extr
 build-U,bsi_top,closure,16.3,0.0,8.0,0,0 (router),4644.5,30548,78016c3,setup sizing on the trimmed route's extraction (16 resized 2 swapped) and 42 hold cells; 121 nets routed again none of them clock nets
 build-U,bsi_top,sign-off,16.3,0.0,8.0,0,0 (drc on 468 windows),4562.1,30548,78016c3,SIGNOFF PASS 30 checks (--record); clock slew 57.2 ps TT; port skew 24.1 ps; IR 0.90% (estimate); own checks: flat timing passes SS/FF (+14.9/+183.5 setup) and IR sum 1.430%; clock balance fails (spread of all 49.3 ps SS)
 trial-V,bsi_top,final,21.9,0.0,8.0,0,0 (router),4646.4,30558,after 78016c3,trim with its incremental route held to M4-M7 (flow layers back for the detailed route after DRT-0255); not committed; sign-off limited run: hold -5.1 ps FF; clock pins 46.2 ps apart and spread of all 80.0 ps SS (worse than build-U)
-trial-W,bsi_top,final,6.4,0.0,8.0,0,0 (router),,,after 4a7143b,second run of the trim on build-U's closure database (delay chains' do-not-touch lifted) + closure; not committed; clocks and parasitics pass; clock pins 33.6 ps apart and spread of all 47.7 ps SS (39.0 FF)
+trial-W,bsi_top,final,6.4,0.0,8.0,0,0 (router),4648.8,30580,after 4a7143b,second run of the trim on build-U's closure database (delay chains' do-not-touch lifted) + closure; not committed; clocks and parasitics pass; clock pins 33.6 ps apart and spread of all 47.7 ps SS (39.0 FF)
