@@ -264,7 +264,9 @@ module bsi_intake
             emit_close_head = queue_head.last;
             state_next      = TIMEOUT;
           end
-        end else if (bist_hold) begin
+        end else if (bist_hold && scheduler_quiet) begin
+          // Packets keep flowing under the hold until every issued beam has been taken: an
+          // upstream may take the next beam only once the stream has taken the dwell before it
           state_next = DRAIN;
         end else if (event_room) begin
           wait_counts = !head_valid;
