@@ -37,8 +37,9 @@ signoff-partition: bsi_partition-gds bsi_partition-views
 signoff-top: bsi_top-gds signoff-partition handoff
 	$(SIGNOFF) run signoff/bsi_top.toml -j $(THREADS) --out build/signoff/bsi_top
 
+# The own checks and the shift simulation all run, and any failure fails the target
 signoff: signoff-partition signoff-top
-	$(MAKE) own-checks
+	$(MAKE) -k own-checks scan-shift
 
 clean:
 	rm -rf build/*

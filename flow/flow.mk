@@ -215,7 +215,7 @@ build/%/layout.png: build/%/6_final.odb $(FLOW)/layout_image.tcl
 
 # Scan shift through every chain of both levels
 SCAN_STAGE ?= 6_final
-scan-shift:
+scan-shift: $(PARTITION)/$(SCAN_STAGE).odb $(TOP)/$(SCAN_STAGE).odb
 	python3 scripts/scan_shift/run_shift.py --netlist $(PARTITION)/$(SCAN_STAGE).odb --chains $(PARTITION)/scan_chains.txt \
 		--work $(PARTITION)/scan_shift
 	python3 scripts/scan_shift/run_shift.py --netlist $(TOP)/$(SCAN_STAGE).odb --chains $(TOP)/scan_chains.txt \
