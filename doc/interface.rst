@@ -187,7 +187,9 @@ header. At a packet boundary the next beat must be a well-formed header.
 
 A beat at a packet boundary is malformed when bits ``[15:12]`` are not ``0xA``, when its type is
 neither ``0x1`` nor ``0x2``, or when a bit that must be zero is set. The intake then emits one
-status record (code 2), discards the beat and hunts. While it hunts it emits no further records.
+status record (code 2), discards the beat and hunts. Beats discarded in a hunt emit no record. A
+beat with the marker ends the hunt and is decoded as a header at a packet boundary, so a malformed
+one emits its code 2 record and the intake goes on hunting.
 
 A configuration body beat with a bit set that must be zero is also malformed. The packet is then
 discarded whole, nothing of it is applied, one status record (code 2, reason 4) is emitted and the
@@ -254,13 +256,14 @@ the number of entries.
      - No such transfer is outstanding. Dropped, no entry retired, status code 1 reason 3
 
 A dropped dwell's 512 data beats are consumed and discarded. When one header retires several
-entries, their events follow queue order, and for one entry the slot close comes before the
-entry's status record. Retiring an entry returns its credit to
-the scheduler, so a lost dwell never holds the queue. If the queue is not empty and the intake has
-waited 4096 cycles for a dwell header without being offered one (cycles in which it is at a packet
-boundary or hunting, is not stalled by its own flow control, and either sees no valid beat or
-discards the beat), the oldest entry is retired as missed and status code 5 is emitted. This frees
-the block when every outstanding dwell has been lost.
+entries, their events follow queue order. For one entry, whether a header or the time-out retires
+it, the slot close comes before the entry's status record. Retiring an entry returns its credit to
+the scheduler, so a lost dwell never holds the queue. An accepted dwell's entry is retired when its
+header is checked, before its data beats, so a bank stall on the data does not hold its credit. If
+the queue is not empty and the intake has waited 4096 cycles for a dwell header without being
+offered one (cycles in which it is at a packet boundary or hunting, is not stalled by its own flow
+control, and either sees no valid beat or discards the beat), the oldest entry is retired as missed
+and status code 5 is emitted. This frees the block when every outstanding dwell has been lost.
 
 Integration
 ~~~~~~~~~~~
@@ -287,15 +290,26 @@ Flow control
 The intake accepts a beat on every cycle of a dwell unless one of these holds, and then holds
 ``stream_ready`` low:
 
+* the intake is checking a dwell header, which takes two cycles after the header, and longer when
+  the check retires missed entries or drops the dwell;
 * the beat's target partition has no free input FIFO entry (a close needs one in every partition);
 * the dwell just accepted would write a bank whose previous pass has not finished in all partitions;
-* at a packet boundary, the merger's event queue has fewer than 8 free entries, the most that one
-  packet can produce;
+* at a packet boundary or while the intake hunts, the merger's event queue has fewer than 8 free
+  entries (one packet adds at most five events), and the header time-out then does not count
+  either;
 * the intake must insert a slot close or a status beat in this cycle;
-* ``rst_n`` is in effect, or a BIST is being prepared or running.
+* ``rst_n`` is in effect, or the intake has stopped for a BIST (see Test access port and BIST).
 
-A dwell costs 513 beats, plus one cycle when a close follows it. Upstream sending back to back sees at
-most 520 cycles a dwell while the output keeps up.
+The intake's two-entry input buffer takes beats whenever it has room, and these rules act when a
+beat is decoded. A rule that acts at a packet boundary therefore lets up to two beats of the next
+packet (its header and first beat) in before ``stream_ready`` falls. They wait in the buffer and are
+decoded when the stall ends. For example, with ``det_ready`` low and a stream of dwells that are
+dropped, fourteen headers are decoded, the fifteenth header and its first data beat are taken, and
+``stream_ready`` is low while the second data beat is offered.
+
+A dwell costs 513 beats and two cycles of header check, plus one cycle when a close follows it. A
+back-to-back stream therefore runs at 516 cycles a dwell at R = 1 (515.25 at R = 4), and upstream
+sees at most 520 cycles a dwell while the output keeps up.
 
 Output stream
 -------------
@@ -348,7 +362,7 @@ Every record is one 64-bit word on ``det_data``. Bits ``[63:60]`` give its kind.
      - Malformed packet
      - ``[43:40]`` reason: 1 no marker at a packet boundary, 2 unknown type, 3 header bit set that
        must be zero, 4 configuration body bit set that must be zero. ``[31:0]`` bits ``[31:0]`` of
-       the offending beat
+       the offending beat. When several reasons apply, the record gives the first of 1, 2 and 3
    * - 3
      - Slot closed with no accepted visit
      - ``[55:52]`` slot, ``[51:48]`` beam of the last visit
@@ -435,13 +449,18 @@ when it has finished in all partitions. It then stays high, with the fail flags,
 starts or ``rst_n``. A tester writes start 1, polls until done reads 1, reads the fail flags and
 writes start 0 before the next run.
 
-The core honours a start at a packet boundary. The scheduler stops issuing new beams, the intake
-stops taking beats and every closed slot's pass finishes in all partitions and drains through the
-merger. No pass is discarded. The intake then emits status code 4, flushes the expected-beam queue
-and clears every slot's open flag and count. The banks are then tested. When done rises, a new frame
-starts at slot 0, visit 0, with the shadow configuration, and traffic resumes. Sums of the
-interrupted frame are lost. Dwells for beams issued before the BIST arrive with old sequence numbers
-and are dropped (status code 1, reason 2 or 3).
+On a start the scheduler stops issuing new beams, but a beam already offered stays offered until it
+is taken. The intake goes on taking packets as usual until every issued beam has been taken at the
+beam port, so with ``beam_ready`` held low a BIST never starts, even with no traffic. The core
+honours a start at a packet boundary or while the intake hunts, at the first such point once every
+issued beam has been taken. The intake then stops decoding beats. Its input buffer may already hold
+up to two beats of the next packet (see Flow control), which wait there until the BIST is over.
+Every closed slot's pass finishes in all partitions and drains through the merger. No pass is
+discarded. The intake then emits status code 4, flushes the expected-beam queue and clears every
+slot's open flag and count. The banks are then tested. When done rises, a new frame starts at slot
+0, visit 0, with the shadow configuration, and traffic resumes. Sums of the interrupted frame are
+lost. A dwell whose beam was issued before the BIST and whose header is decoded after the intake
+stops, including a header held in the input buffer, is dropped (status code 1, reason 2 or 3).
 
 Resets
 ------
@@ -462,12 +481,13 @@ flags clear, and the banks hold no defined data (the first dwell of every slot t
 and the start level are not affected.
 
 ``trst_n`` resets the TCK domain alone, asynchronously: the TAP goes to Test-Logic-Reset, the
-instruction becomes IDCODE and the start level becomes 0. Traffic is not disturbed and a running BIST
-runs to completion. Its done flag and fail flags can be read afterwards. The TAP works from the first
-rising edge of ``tck`` after ``trst_n`` rises. Entering Test-Logic-Reset through ``tms`` leaves the
-start level unchanged, and a start edge that arrives while a BIST runs is ignored. ``trst_n`` must
-therefore be held low at power-up. Otherwise the start level keeps whatever value it powered up with,
-and if that is 1, the tester's first write of 1 makes no start edge.
+instruction becomes IDCODE and the start level becomes 0. Traffic is not disturbed and a running
+BIST runs to completion. Its done flag and fail flags can be read afterwards. A start edge that the
+core sees while a BIST waits for its boundary, drains or runs is ignored. The TAP works from the
+first rising edge of ``tck`` after ``trst_n`` rises. Entering Test-Logic-Reset through ``tms``
+leaves the start level unchanged, so ``trst_n`` must be held low at power-up. Otherwise the start
+level keeps whatever value it powered up with, and if that is 1, the tester's first write of 1
+makes no start edge.
 
 Partition ports
 ---------------
@@ -475,7 +495,8 @@ Partition ports
 ``bsi_partition`` is hardened once and placed eight times. Every port is registered inside the
 partition. Partition p owns global range bins 32p to 32p + 31 and has a lower
 neighbour p − 1 and an upper neighbour p + 1. Partition 0 ties off its lower halo and partition 7 its
-upper halo, selected by ``part_index``.
+upper halo, selected by ``part_index``. A tied-off halo side sends no halo words, waits for no
+credits and ignores its inputs.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +508,7 @@ upper halo, selected by ``part_index``.
    * - ``clk``, ``rst_n``
      - in
      - 1, 1
-     - Clock and synchronous reset, active low
+     - Clock and synchronous reset, active low. ``rst_n`` must stay low for at least 16 cycles
    * - ``part_index``
      - in
      - 3
@@ -615,6 +636,8 @@ Parameters
      - 8 beats
    * - Detection FIFO depth (partition)
      - 16 records
+   * - Pass queue (partition)
+     - 16 passes
    * - Merger buffer for each partition
      - 4 records
    * - Merger event queue

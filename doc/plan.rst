@@ -66,8 +66,8 @@ the CFAR engine reads another bank when a slot closes.
      - Eight ``fakeram_256x64``, each behind a wrapper with its BIST multiplexer and a clock gate
        that opens only on an access
    * - CFAR engine
-     - Pass queue, halo exchange with both neighbours, a column buffer of three word groups plus
-       staging, ``CFAR_LANES`` lanes and the 16-record detection FIFO
+     - 16-entry pass queue, halo exchange with both neighbours, a column buffer of three word
+       groups plus staging, ``CFAR_LANES`` lanes and the 16-record detection FIFO
    * - BIST engine
      - March C− over the eight banks, one bank at a time
 
@@ -81,7 +81,7 @@ A dwell is one header beat and 512 data beats, range bins fastest. A Doppler row
 partition p takes beats 4p to 4p + 3 of every row. A partition therefore sees a burst of four beats
 every 32 cycles, 64 beats a dwell. The block must take a dwell every 520 cycles, which is measured by
 the workload run as ``dwell_cycles``. Since a dwell is 513 beats, the intake has to accept a beat on
-almost every cycle, and the budget leaves seven cycles spare.
+almost every cycle, and the budget leaves seven cycles for everything else.
 
 .. list-table:: Cycles of one dwell in a back-to-back stream
    :header-rows: 1
@@ -90,20 +90,22 @@ almost every cycle, and the budget leaves seven cycles spare.
      - Cycles
    * - Header beat
      - 1
+   * - Header check, while ``stream_ready`` is low
+     - 2
    * - Data beats
      - 512
    * - Slot close after the slot's last accepted visit (every dwell at R = 1)
      - 1
    * - Spare, for inserted status beats and gaps upstream
-     - 6
+     - 4
    * - Budget
      - 520
 
-The close beat is the one regular cost. At R = 1 every dwell is its slot's last visit, so a stream of
-dwells runs at 514 cycles each. Status beats also cost a cycle each, but they come from faults such as
-a dropped dwell, and a configuration packet costs its four beats wherever it comes. Everything else in
-the design must keep up without stalling the intake, which the sections below check for the partition
-FIFOs, the banks, the CFAR passes and the output.
+The header check and the close beat are the regular costs. At R = 1 every dwell is its slot's last
+visit, so a stream of dwells runs at 516 cycles each. Status beats also cost a cycle each, but they
+come from faults such as a dropped dwell, and a configuration packet costs its four beats wherever
+it comes. Everything else in the design must keep up without stalling the intake, which the sections
+below check for the partition FIFOs, the banks, the CFAR passes and the output.
 
 Bank traffic
 ~~~~~~~~~~~~
@@ -127,33 +129,36 @@ CFAR pass
 
 A pass first reads the three edge range bins at both ends of the slot (word groups 0 and 7 of all 16
 Doppler rows, 32 reads) and sends them to the neighbours. It then sweeps the 512 cells of the slot
-group by group, L cells under test a cycle with L = ``CFAR_LANES``. Before group 0 can be evaluated,
-group 1 must be in the column buffer and the lower neighbour's halo beats must have arrived. We allow
-32 cycles for this fill and the lane pipeline.
+group by group, L cells under test a cycle with L = ``CFAR_LANES``. A word's four cells take 4 / L
+cycles rounded up, so L = 3 sweeps no faster than L = 2. Before group 0 can be evaluated, group 1
+must be in the column buffer and the lower neighbour's halo beats must have arrived. The engine
+reads group 0, then group 7 and then group 1, 16 reads each, so the sweep of group 0 starts about 56
+cycles after the close beat enters the partition. Staging holds one group, so group g + 1 is read
+only once group g − 1 has started its sweep, and group g starts only when group g + 1 has landed. At
+L = 4 a group's sweep of 16 cycles is shorter than those 16 reads and the read latency, so each
+group but the last waits for the next group's reads and takes 20 cycles. The table counts from the
+close beat entering the partition to its end-of-pass marker leaving, with no back-pressure and the
+neighbours' words in time.
 
 .. list-table:: Pass length against the time available
    :header-rows: 1
 
    * - L
-     - Sweep, 512 / L
-     - 32 + 512 / L
-     - With 32 cycles of fill
+     - Sweep
+     - Pass
      - Share of one dwell (520)
    * - 2
      - 256
-     - 288
-     - 320
-     - 62%
+     - 326
+     - 63%
    * - 3
-     - 171
-     - 203
-     - 235
-     - 45%
+     - 256
+     - 326
+     - 63%
    * - 4
      - 128
-     - 160
-     - 192
-     - 37%
+     - 216
+     - 42%
 
 Passes run one at a time in close order. A slot closes every dwell at R = 1, and in the last sweep of
 a frame at any R, so the binding limit is that a pass must take less than 520 cycles, or the pass
@@ -259,10 +264,14 @@ for each entry freed.
      - Partition, each side
      - 16 beats
      - 768 a side
+   * - Pass queue
+     - Partition
+     - 16 passes
+     - 256
    * - Merger buffer
      - Top, one for each partition
-     - 8 records
-     - 512 each
+     - 4 records
+     - 192 each
    * - Merger event queue
      - Top
      - 16 events
@@ -288,27 +297,33 @@ Detection link and FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition writes its records into a 16-record detection FIFO, which drains over the spine into
-an 8-record buffer at the merger. The partition's credit counter resets to 8, because the merger
-leaves reset first and its buffers are then empty. A partition alone can send one record a cycle as
-long as the path from its output register to the merger buffer and the credit back take at most 8
-cycles. Partitions 0 and 7 sit 600 to 800 um from the merger, and if their round trip is longer, one
-of them alone runs at 8 records per round trip. This costs nothing at the workload. On noise a pass
-gives about 90 / 8 ≈ 11 records a partition, which fit in the detection FIFO whole, so at the
-workload the merger's hold on one slot at a time does not stall the CFAR engine. A scene with all its detections in one
-western partition is throttled somewhat below the bound above, still without loss.
+a 4-record buffer at the merger. The partition's credit counter resets to 4, because the merger
+leaves reset first and its buffers are then empty. The credit round trip, from a record leaving the
+partition to its credit being usable again, is 6 cycles for partitions 3 and 4 and 10 for partitions
+0 and 7, so a partition alone sends 4 records a round trip. This costs nothing at the workload. On
+noise a pass gives about 90 / 8 ≈ 11 records a partition, which fit in the detection FIFO whole, so
+at the workload the merger's hold on one slot at a time does not stall the CFAR engine. A scene with
+all its detections in one partition is throttled below the bound above, still without loss.
 
 Merger event queue
 ~~~~~~~~~~~~~~~~~~
 
 Slot closes and status records reach the merger in intake order through a 16-entry event queue. At a
-packet boundary the intake takes no header while fewer than 8 entries are free. One dwell header can
-retire at most four expected-beam entries, each of which can close a slot (a close event or a status
-record with code 3), and can add one drop status, so one packet produces at most five events and eight
-leaves margin. The header time-out adds a status and possibly a close, and it counts only cycles in
-which the intake is not held by its own flow control, so it too finds eight entries free. Without the
-rule, a stream of mismatching dwells with ``det_ready`` held low would use no bank and no credit and
-would overflow the queue with status records. The other eight entries hold events that wait for the
-merger. At the workload these are one or two closes, so the rule does not stall the stream there.
+packet boundary, or while it hunts, the intake decodes no header while fewer than 8 entries are
+free. Its input buffer has taken up to two beats of the next packet by then, and they wait there
+until the stall ends. One dwell header can retire at most four expected-beam entries, each of which
+can close a slot (a close event or a status record with code 3), and can add one drop status, so one
+packet produces at most five events and eight leaves margin. The header time-out adds a status and
+possibly a close, and it counts only cycles in which the intake is not held by its own flow control,
+so it too finds eight entries free. Without the rule, a stream of mismatching dwells with
+``det_ready`` held low would use no bank and no credit and would overflow the queue with status
+records. The other eight entries hold events that wait for the merger. At the workload these are one
+or two closes, so the rule does not stall the stream there.
+
+A close with a pass keeps its event in the queue until its end-of-beam record. With the rule above
+at most 13 events are queued, so at most 13 closes are in flight, one pass running and up to 12
+waiting in each partition's 16-entry pass queue. The bank stall does not bound that queue, because a
+missed or dropped last visit closes its slot at once, whatever pass its bank already has pending.
 
 Expected-beam queue
 ~~~~~~~~~~~~~~~~~~~
@@ -481,7 +496,7 @@ about 560 west-east wires. A 40 um spine has 833 tracks on M4 (48 nm pitch) and 
 With M2 left to the cells, the buses use about 40% of the horizontal tracks, which leaves room for pin
 access to the pipeline registers and for the supply vias down to the cell rows. The top's cells, about
 3,000 to 3,500 um², would fill the 33,000 um² of the spine to only about 10%, but they cluster at
-the ends. The merger's buffers alone take about 1,500 um² at the east end.
+the ends. The merger's buffers take about 560 um² at the east end.
 
 The channels between partitions and the east column are 10 um wide and hold no cells. A halo link within a row runs
 register to register straight across its channel. The row-end link runs through a 10 um column east of
@@ -898,10 +913,10 @@ Sizes
      -
      - 8,000 to 9,000
 
-The top was first estimated at about 5,000 flops. The merger's buffers alone hold 8 × 8 × 64 = 4,096,
-and the spine stages, the three configuration sets and the queues add a few thousand more, so we
-expect nearer 7,000. That still fits the estimate of 13,000 cells and leaves about 6,000 cells for the
-logic of the intake, scheduler, merger and TAP.
+The top was first estimated at about 5,000 flops. The merger's buffers, which keep 48 bits of each
+record, hold 8 × 4 × 48 = 1,536, and the spine stages, the three configuration sets and the queues
+add a few thousand more, so we expect nearer 7,000. That still fits the estimate of 13,000 cells and
+leaves about 6,000 cells for the logic of the intake, scheduler, merger and TAP.
 
 ``CFAR_LANES`` moves the partition's size most, through the lane adders and comparators, while the
 buffers stay about the same. The first synthesis counts the cells at L = 4, the planned value, and
@@ -930,5 +945,5 @@ keeps up with the dwell rate (see CFAR pass).
 
 Every setting is far above the estimate of 25,000, because the column buffer, the halo rows and the
 per-bank staging registers are larger than the estimate allowed for. L = 2 comes nearest, so
-``CFAR_LANES`` is 2. Its pass of 320 cycles still leaves over a third of each dwell free. The outline
+``CFAR_LANES`` is 2. Its pass of 326 cycles still leaves over a third of each dwell free. The outline
 is derived from the L = 2 netlist (211.896 by 106.392 um at 56%).

@@ -151,20 +151,24 @@ held low.
 Starting in mid-traffic
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A start may come at any time. The core honours it at the next packet boundary. The scheduler stops
-offering new beams (a beam already offered stays offered until it is taken), the intake holds
-``stream_ready`` low, and every slot that has closed finishes its pass in all partitions and leaves
-through the merger, so no pass is discarded. The intake then emits a status record with code 4
-that lists the slots that were open, flushes the expected-beam queue and clears every slot. Only
-then are the banks tested, so the 20,504 cycles count from the end of this drain, whose length
-depends on the traffic and on ``det_ready``. A tester that starts a BIST in traffic must therefore
-poll ``done`` rather than rely on the fixed wait.
+A start may come at any time. The scheduler stops offering new beams, but a beam already offered
+stays offered until it is taken, and the intake goes on taking packets until every issued beam has
+been taken at the beam port. The core honours the start at the first packet boundary after that, or
+at once if the intake is hunting. The intake then holds ``stream_ready`` low, although its input
+buffer may already have taken up to two beats of the next packet, which wait there until the BIST is
+over. Every slot that has closed finishes its pass in all partitions and leaves through the merger,
+so no pass is discarded. The intake then emits a status record with code 4 that lists the slots that
+were open, flushes the expected-beam queue and clears every slot. Only then are the banks tested, so
+the 20,504 cycles count from the end of this drain, whose length depends on the traffic and on
+``det_ready``. A tester that starts a BIST in traffic must therefore poll ``done`` rather than rely
+on the fixed wait.
 
 When ``done`` rises, traffic resumes with a new frame at slot 0, visit 0. The sums of the
-interrupted frame are lost, and dwells for beams issued before the BIST arrive with old sequence
-numbers and are dropped (status code 1). The bench run ``test=bist`` starts a BIST in the middle of
-a dwell with passes queued and ``det_ready`` slowed, and resets the TAP with ``trst_n`` while the
-BIST runs. *Delphinus-BSI interface*, section Test access port and BIST, gives the full behaviour.
+interrupted frame are lost. A dwell whose beam was issued before the BIST and whose header the
+intake decodes after it stopped, a header held in its input buffer included, is dropped (status code
+1). The bench run ``test=bist`` starts a BIST in the middle of a dwell with passes queued and
+``det_ready`` slowed, and resets the TAP with ``trst_n`` while the BIST runs. *Delphinus-BSI
+interface*, section Test access port and BIST, gives the full behaviour.
 
 Resets
 ------
