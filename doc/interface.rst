@@ -453,7 +453,9 @@ On a start the scheduler stops issuing new beams, but a beam already offered sta
 is taken. The intake goes on taking packets as usual until every issued beam has been taken at the
 beam port, so with ``beam_ready`` held low a BIST never starts, even with no traffic. The core
 honours a start at a packet boundary or while the intake hunts, at the first such point once every
-issued beam has been taken. The intake then stops decoding beats. Its input buffer may already hold
+issued beam has been taken. The intake learns this a few cycles after the last transfer, because the
+level crosses the beam port's skid buffer and the spine, so a dwell header offered in the cycle after
+that transfer is still decoded, and one offered 8 or more cycles after it is not. The intake then stops decoding beats. Its input buffer may already hold
 up to two beats of the next packet (see Flow control), which wait there until the BIST is over.
 Every closed slot's pass finishes in all partitions and drains through the merger. No pass is
 discarded. The intake then emits status code 4, flushes the expected-beam queue and clears every

@@ -153,8 +153,10 @@ Starting in mid-traffic
 
 A start may come at any time. The scheduler stops offering new beams, but a beam already offered
 stays offered until it is taken, and the intake goes on taking packets until every issued beam has
-been taken at the beam port. The core honours the start at the first packet boundary after that, or
-at once if the intake is hunting. The intake then holds ``stream_ready`` low, although its input
+been taken at the beam port. The intake learns this a few cycles after the last transfer, because
+the level crosses the beam port's skid buffer and the spine, so a dwell header offered in the cycle
+after that transfer is still decoded, and one offered 8 or more cycles after it is not. The core
+honours the start at the first packet boundary after that, or at once if the intake is hunting. The intake then holds ``stream_ready`` low, although its input
 buffer may already have taken up to two beats of the next packet, which wait there until the BIST is
 over. Every slot that has closed finishes its pass in all partitions and leaves through the merger,
 so no pass is discarded. The intake then emits a status record with code 4 that lists the slots that
@@ -167,7 +169,9 @@ When ``done`` rises, traffic resumes with a new frame at slot 0, visit 0. The su
 interrupted frame are lost. A dwell whose beam was issued before the BIST and whose header the
 intake decodes after it stopped, a header held in its input buffer included, is dropped (status code
 1). The bench run ``test=bist`` starts a BIST in the middle of a dwell with passes queued and
-``det_ready`` slowed, and resets the TAP with ``trst_n`` while the BIST runs. *Delphinus-BSI
+``det_ready`` slowed, and resets the TAP with ``trst_n`` while the BIST runs. Its second phase starts
+one while an upstream with a one-dwell buffer streams, which takes the next beam only once the dwell
+before it has gone. *Delphinus-BSI
 interface*, section Test access port and BIST, gives the full behaviour.
 
 Resets

@@ -12,6 +12,8 @@ BINS_PER_PARTITION = RANGE_BINS // PARTITIONS
 QUEUE_DEPTH = 4
 # Beams issued ahead of the beam port's transfers: the scheduler's offer and the port's two registers
 BEAMS_AHEAD = 3
+# Cycles without a transfer or a retirement after which every beam that may wait has been issued
+SETTLE_CYCLES = 8
 NO_LIMIT = 1 << 30
 RESET_SCALE = 0x20
 SUM_MAX = 0xFFFF
@@ -217,6 +219,12 @@ class Block:
     them. There is no cycle timing: where an outcome depends on how many beams are already issued
     or transferred, the caller keeps bounds on that number, and a case that the bounds leave open
     is refused.
+
+    A BIST start holds the scheduler, and the intake goes on taking packets until every beam issued
+    before the hold has been transferred. It stops at the first packet boundary or hunt cycle after
+    that, so the BIST takes effect lazily, when the next beat or dwell finds the intake between
+    packets. The quiet level follows the last transfer by a few cycles, so a header that upstream
+    sends at once after that transfer is still taken.
     """
 
     def __init__(self, beam_limit=NO_LIMIT):
@@ -227,6 +235,8 @@ class Block:
         self.beam_limit = beam_limit
         self.fresh = True
         self.quiet = 0
+        self.hold_issued = None
+        self.hold_gap = None
         self._update_bound()
         self.state = "hunt"
         self.open = [False] * SLOTS
@@ -248,20 +258,28 @@ class Block:
             self.issued_high = bound
         else:
             self.issued_high = max(self.issued_high, self.issued_low, bound)
+        holding = self.hold_issued is not None and self.hold_gap is None
+        if holding and self.issued_high >= self.hold_issued:
+            self.hold_gap = 0
+
+    def _count(self, cycles):
+        self.quiet += cycles
+        if self.hold_gap is not None:
+            self.hold_gap += cycles
 
     def elapse(self, cycles=0):
         self.fresh = False
-        self.quiet += cycles
+        self._count(cycles)
 
     def issued_bounds(self):
         """Bounds on the number of beams the scheduler has issued so far, transferred or waiting.
 
         The scheduler takes the shadow for a frame's first beam when it issues that beam. Up to
         BEAMS_AHEAD issued beams wait for the beam port's transfers, and no more than the queue
-        allows are issued. The beam after the last transfer counts as issued only after 8 quiet
-        cycles.
+        allows are issued. The beam after the last transfer counts as issued only after
+        SETTLE_CYCLES quiet cycles.
         """
-        settled = 1 if self.quiet >= 8 else 0
+        settled = 1 if self.quiet >= SETTLE_CYCLES else 0
         low = min(self.issued_low + settled, self.head + QUEUE_DEPTH)
         high = min(self.issued_high + BEAMS_AHEAD, self.head + QUEUE_DEPTH)
         return low, max(low, high)
@@ -284,8 +302,9 @@ class Block:
     # Beats
 
     def beat(self, value):
+        self.between_packets()
         self.fresh = False
-        self.quiet += 1
+        self._count(1)
         if self.state == "hunt":
             if (value >> 12) & 0xF == 0xA:
                 self._header(value, hunting=True)
@@ -426,15 +445,36 @@ class Block:
         self._update_bound()
         self._retired_with_status(entry, timeout_record(entry.slot, entry.beam, entry.sequence))
 
-    def bist(self):
-        if self.state != "boundary":
-            raise ScenarioError("a BIST is honoured at a packet boundary")
-        if self.issued_low != self.issued_high:
+    # BIST
+
+    def request_bist(self):
+        """The start reaches the core. The scheduler issues no more beams from here."""
+        if self.issued_low != self.issued_high or self.quiet < SETTLE_CYCLES:
             raise ScenarioError("the beams issued before a BIST must be known")
+        self.hold_issued = min(self.issued_low + BEAMS_AHEAD, self.head + QUEUE_DEPTH)
+        self.hold_gap = self.quiet if self.issued_high >= self.hold_issued else None
+
+    def between_packets(self):
+        """Take the BIST here if the intake has stopped for it."""
+        if self.hold_issued is None or self.state not in ("boundary", "hunt"):
+            return
+        if self.hold_gap is None or self.hold_gap == 0:
+            return
+        if self.issued_low < self.hold_issued or self.hold_gap < SETTLE_CYCLES:
+            raise ScenarioError("the intake may or may not have stopped for the BIST before this packet")
+        self._bist()
+
+    def _bist(self):
+        issued = self.hold_issued
+        if self.issued_low > issued:
+            raise ScenarioError("more transfers than beams issued before the BIST")
         open_slots = sum(1 << slot for slot in range(SLOTS) if self.open[slot])
         self.events.append(Status(bist_record(open_slots)))
-        self.scheduler.restart_frame(self.issued_low)
-        self.head = self.issued_low
+        self.scheduler.restart_frame(issued)
+        self.head = issued
+        self.issued_low = issued
+        self.hold_issued = None
+        self.hold_gap = None
         self.quiet = 0
         self._update_bound()
         self.open = [False] * SLOTS

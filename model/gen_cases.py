@@ -6,9 +6,10 @@ import sys
 from pathlib import Path
 
 from bsi_model import RESET_SCALE
-from scene import config_beats
-from stimulus import (PAUSE_BIST, PAUSE_RESET, READY_HIGH, READY_LOW, READY_ONE_IN, READY_RANDOM,
-                      TAP_BYPASS, TAP_IDCODE, TAP_POLL, TAP_READ, TAP_START, TAP_TRST, Run)
+from scene import CELLS_UNIFORM, CELLS_ZERO, config_beats
+from stimulus import (PAUSE_BIST, PAUSE_BIST_PULSE, PAUSE_RESET, READY_HIGH, READY_LOW,
+                      READY_ONE_DWELL, READY_ONE_IN, READY_RANDOM, TAP_BYPASS, TAP_IDCODE, TAP_POLL,
+                      TAP_READ, TAP_START, TAP_TRST, Run)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -30,6 +31,49 @@ EDGE_TARGETS = [
 
 def bist_bit(partition, bank):
     return 1 << (8 * partition + bank)
+
+
+def queued_passes(run):
+    """Passes of slots that missed last visits close at once and queue behind eight held passes."""
+
+    # Beams are taken only as far as the dwells below answer them, so no header times out at the end
+    run.beam_limit(43)
+    run.wait(12)
+    run.configure(2, list(range(16)), [0x08] * 16)
+
+    # Frame 0 keeps R = 1, so sixteen passes over zero cells find nothing
+    for _ in range(16):
+        run.dwell(cells=CELLS_ZERO)
+
+    # Visit 0 of the R = 2 frame opens every slot
+    for _ in range(16):
+        run.dwell(cells=CELLS_UNIFORM)
+
+    # With det_ready low, slots 0 to 7 close with about 2,000 records a pass, which cannot drain.
+    # Slot 10's header retires slots 8 and 9 as missed, and both close at once with a pass, so ten
+    # passes are in flight in every partition: one running and nine waiting. det_ready rises some
+    # 3,000 cycles later, since the bench's progress watchdog allows no more than 30,000.
+    run.det_ready(READY_LOW, hold=7000)
+    for _ in range(8):
+        run.dwell(cells=CELLS_UNIFORM)
+    run.lost()
+    run.lost()
+    run.dwell(cells=CELLS_UNIFORM)
+
+
+def one_dwell_bist(run):
+    """A BIST start written mid-dwell, and the start level cleared, with a one-dwell upstream."""
+
+    # Upstream takes a beam only once its last dwell has gone, and three beams wait at the port when
+    # the start arrives. The intake must take their dwells before it drains for the BIST.
+    run.beam_ready(READY_ONE_DWELL)
+    run.dwell(shift=0)
+    run.dwell(shift=0)
+    run.dwell(shift=0, pause_at=100, pause=PAUSE_BIST_PULSE)
+    run.tap(TAP_POLL, 0)
+    for _ in range(7):
+        run.dwell(shift=0)
+    run.tap_wait()
 
 
 def sparse_frame(run, first, count=16, **options):
@@ -216,8 +260,12 @@ def backpressure():
         run.dwell()
     run.stream_gaps(0)
     run.det_ready(READY_HIGH)
+    run.drain()
+    run.reset()
+    queued_passes(run)
     run.end()
-    return run, "det_ready held low with mismatching dwells, low scales that throttle the stream"
+    return run, ("det_ready held low with mismatching dwells, low scales that throttle the stream, "
+                 "passes queued behind held ones")
 
 
 def reset():
@@ -283,8 +331,12 @@ def bist():
             run.tap(TAP_BYPASS, 0x7)
     run.tap_wait()
     run.det_ready(READY_HIGH)
+    run.drain()
+    run.reset()
+    one_dwell_bist(run)
     run.end()
-    return run, "BIST started mid-traffic with passes queued, trst_n during the BIST and in traffic"
+    return run, ("BIST started mid-traffic with passes queued, trst_n during the BIST and in traffic, "
+                 "BIST with a one-dwell upstream")
 
 
 def stuck():

@@ -3,7 +3,7 @@
 from pathlib import Path
 
 from bsi_model import NO_LIMIT, Block, FreeOrder, SlotPass, Status
-from scene import config_beats, data_beat, dwell_header, mix32
+from scene import CELLS_NOISE, config_beats, data_beat, dwell_header, mix32
 
 GENERATOR = "model/gen_cases.py"
 
@@ -23,15 +23,18 @@ OP_END = 0x0C
 OP_TARGET = 0x0D
 OP_STREAM_GAPS = 0x0E
 OP_MAX_CYCLES = 0x0F
+OP_DRAIN = 0x11
 
 PAUSE_BIST = 1
 PAUSE_RESET = 2
+PAUSE_BIST_PULSE = 3
 
 # Ready patterns
 READY_HIGH = 0
 READY_LOW = 1
 READY_RANDOM = 2
 READY_ONE_IN = 3
+READY_ONE_DWELL = 4
 
 # Test access port operations
 TAP_IDCODE = 1
@@ -49,6 +52,8 @@ MARK_END = 0xF
 
 LIMIT_NONE = 0xFFFFFFFF
 BIST_CYCLES = 60000
+# Core cycles of one TAP write of the start level (IR and DR scans), rounded down
+TAP_WRITE_CYCLES = 3000
 
 
 def command(code, arguments=0):
@@ -63,6 +68,8 @@ class Run:
         self.phases = []
         self.block = Block()
         self.answered = 0
+        self.limit = NO_LIMIT
+        self.one_dwell = False
         self.salt_seed = seed
         self.salt_count = 0
         self.cycles = 2000
@@ -83,58 +90,77 @@ class Run:
     # Upstream
 
     def _reset_phase(self):
+        self.block.between_packets()
         self.phases.append((self.block.issued_beams(), self.block.events))
-        self.block = Block(self.block.beam_limit)
         self.answered = 0
+        self.block = Block(self._transfer_limit(sending=False))
+
+    def _transfer_limit(self, sending):
+        # An upstream with a one-dwell buffer takes a beam only while it holds no dwell to send
+        if not self.one_dwell:
+            return self.limit
+        return min(self.limit, self.answered if sending else self.answered + 1)
+
+    def _apply_limit(self, sending=False):
+        self.block.set_beam_limit(self._transfer_limit(sending))
 
     def dwell(self, shift=1, targets=0, beam_xor=0, sequence_delta=0, data_beats=512, salt=None,
-              pause_at=None, pause=0, pause_arg=0):
+              pause_at=None, pause=0, pause_arg=0, cells=CELLS_NOISE):
         """Answer the oldest transfer that upstream has not answered yet."""
+        self.block.between_packets()
         index = self.answered
         self.block.issued_at_least(index + 1)
         transfer = self.block.scheduler.get(index)
         self.answered += 1
+        self._apply_limit(sending=True)
         header = dwell_header(transfer.beam ^ beam_xor, transfer.sequence + sequence_delta)
         self._send_dwell(header, shift, targets, data_beats, salt, pause_at, pause, pause_arg,
-                         beam_xor << 32 | (sequence_delta & 0xFF) << 36)
+                         beam_xor << 32 | (sequence_delta & 0xFF) << 36, cells)
+        self._apply_limit()
         return transfer
 
     def extra_dwell(self, beam, sequence_delta, require_pending=True, shift=1, salt=None):
         """A dwell that answers no transfer, numbered relative to the next one upstream owes."""
+        self.block.between_packets()
         if require_pending:
             self.block.issued_at_least(self.answered + 1)
         header = dwell_header(beam, self.answered + sequence_delta)
         flags = 1 << 61 | beam << 62 | (sequence_delta & 0xFF) << 36 | int(require_pending) << 112
-        self._send_dwell(header, shift, 0, 512, salt, None, 0, 0, flags)
+        self._send_dwell(header, shift, 0, 512, salt, None, 0, 0, flags, CELLS_NOISE)
 
     def lost(self):
         """Upstream loses the dwell of the next transfer."""
+        self.block.between_packets()
         self.block.issued_at_least(self.answered + 1)
         transfer = self.block.scheduler.get(self.answered)
         self.answered += 1
+        self._apply_limit()
         self.commands.append(command(OP_DWELL, 1 << 60))
         return transfer
 
-    def _send_dwell(self, header, shift, targets, data_beats, salt, pause_at, pause, pause_arg, flags):
+    def _send_dwell(self, header, shift, targets, data_beats, salt, pause_at, pause, pause_arg, flags,
+                    cells):
         if salt is None:
             salt = self.next_salt()
         pause_beat = 0 if pause_at is None else pause_at
         arguments = (salt | data_beats << 44 | shift << 54 | targets << 56 | pause_beat << 66
-                     | pause << 76 | pause_arg << 80 | flags)
+                     | pause << 76 | pause_arg << 80 | flags | cells << 113)
         self.commands.append(command(OP_DWELL, arguments))
         table = self.targets[targets]
-        beats = [header] + [data_beat(salt, shift, table, index) for index in range(data_beats)]
+        beats = [header] + [data_beat(salt, shift, table, index, cells) for index in range(data_beats)]
+        bist_writes = {PAUSE_BIST: 1, PAUSE_BIST_PULSE: 2}.get(pause, 0)
         for number, beat in enumerate(beats):
             if pause and number == pause_at:
-                if pause == PAUSE_BIST:
+                if bist_writes:
                     self.block.issued_at_least(pause_arg)
-                    self.cycles += 4000
+                    self.block.elapse(bist_writes * TAP_WRITE_CYCLES)
+                    self.block.request_bist()
+                    self.cycles += 4000 * bist_writes
                 elif pause == PAUSE_RESET:
                     self._reset_phase()
                     self.cycles += pause_arg & 0xFFFF
             self.block.beat(beat)
-        if pause == PAUSE_BIST:
-            self.block.bist()
+        if bist_writes:
             self.cycles += BIST_CYCLES
         self.cycles += 530
         self.dwells += 1
@@ -166,7 +192,8 @@ class Run:
 
     def beam_limit(self, limit=None):
         self.commands.append(command(OP_BEAM_LIMIT, LIMIT_NONE if limit is None else limit))
-        self.block.set_beam_limit(NO_LIMIT if limit is None else limit)
+        self.limit = NO_LIMIT if limit is None else limit
+        self._apply_limit()
 
     def wait_transfers(self, count):
         self.commands.append(command(OP_WAIT_TRANSFERS, count))
@@ -178,9 +205,15 @@ class Run:
 
     def beam_ready(self, mode, parameter=0, hold=0):
         self.commands.append(command(OP_BEAM_READY, hold << 16 | parameter << 8 | mode))
+        self.one_dwell = mode == READY_ONE_DWELL
+        self._apply_limit()
 
     def stream_gaps(self, per_256):
         self.commands.append(command(OP_STREAM_GAPS, per_256))
+
+    def drain(self):
+        """Wait until every record of this phase has left, before a core reset ends the phase."""
+        self.commands.append(command(OP_DRAIN))
 
     def reset(self, cycles=20, idle_edges=0):
         self.commands.append(command(OP_RESET, idle_edges << 16 | cycles))
@@ -205,6 +238,8 @@ class Run:
 
     def end(self, drain=400):
         self.commands.append(command(OP_END, drain))
+        self.block.elapse(drain)
+        self.block.between_packets()
         self.phases.append((self.block.issued_beams(), self.block.events))
         self.cycles += drain + 5000
 

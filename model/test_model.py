@@ -6,8 +6,8 @@ import pytest
 from bsi_model import (NO_LIMIT, Block, FreeOrder, ScenarioError, SlotPass, Status, bist_record, detect,
                        detection_record, dropped_record, empty_slot_record, malformed_record,
                        timeout_record, training_sums)
-from scene import config_beats, data_beat, dwell_header, noise_cell
-from stimulus import Run
+from scene import CELLS_UNIFORM, CELLS_ZERO, config_beats, data_beat, dwell_header, noise_cell
+from stimulus import PAUSE_BIST, READY_ONE_DWELL, Run
 
 
 def flat_map(level):
@@ -91,6 +91,10 @@ def test_beat_layouts():
     for k in range(8):
         assert (beat >> (16 * k + 12)) & 0xF == 0
     assert 0 <= noise_cell(123, 4, 5, 2) <= 0xFFC
+    assert data_beat(7, 2, {}, 3, CELLS_ZERO) == 0
+    beat = data_beat(7, 0, {(9, 0): 0xABC}, 1, CELLS_UNIFORM)
+    assert (beat >> 16) & 0xFFFF == 0xABC
+    assert all((beat >> (16 * k + 12)) & 0xF == 0 for k in range(8))
 
 
 # Intake and header check
@@ -221,12 +225,77 @@ def test_timeout_and_bist():
                                        Status(empty_slot_record(0, 0))])]
     with pytest.raises(ScenarioError):
         block.timeout()
-    block.set_beam_limit(3)
-    issue(block, 3)
+    block.set_beam_limit(5)
+    issue(block, 5)
     send_dwell(block, 1, 1)
-    block.bist()
+    block.set_beam_limit(6)
+    issue(block, 6)
+    block.elapse(10)
+    # Four transfers outstanding, so no beam waits at the port and the BIST is taken at once
+    block.request_bist()
+    block.between_packets()
     assert block.events[-1] == Status(bist_record(0))
-    assert block.head == 3
-    block.set_beam_limit(4)
-    issue(block, 4)
-    assert block.scheduler.get(3).slot == 0
+    assert block.head == 6
+    block.set_beam_limit(7)
+    issue(block, 7)
+    assert block.scheduler.get(6).slot == 0
+
+
+def test_bist_waits_for_beams_at_the_port():
+    block = Block()
+    block.state = "boundary"
+    block.set_beam_limit(2)
+    issue(block, 2)
+    send_dwell(block, 0, 0)
+    block.elapse(10)
+    # Transfers 0 and 1 are made and the scheduler has issued beams 2, 3 and 4 behind them
+    block.request_bist()
+    assert block.hold_issued == 5
+    send_dwell(block, 1, 1)
+    for index in range(2, 4):
+        block.set_beam_limit(index + 1)
+        block.between_packets()
+        issue(block, index + 1)
+        send_dwell(block, index, index)
+    block.set_beam_limit(5)
+    block.elapse(3)
+    # Beam 4 may have gone a few cycles ago, and the quiet level may or may not be at the intake
+    with pytest.raises(ScenarioError):
+        block.between_packets()
+
+
+def test_bist_header_after_last_transfer_is_taken():
+    block = Block()
+    block.state = "boundary"
+    block.set_beam_limit(1)
+    issue(block, 1)
+    send_dwell(block, 0, 0)
+    block.elapse(10)
+    block.request_bist()
+    assert block.hold_issued == 4
+    for index in range(1, 4):
+        block.set_beam_limit(index + 1)
+        block.between_packets()
+        issue(block, index + 1)
+        send_dwell(block, index, index)
+    assert all(isinstance(event, SlotPass) for event in block.events)
+    block.elapse(100)
+    block.between_packets()
+    assert block.events[-1] == Status(bist_record(0)) and block.head == 4
+    # A header of an old transfer after the BIST is stale
+    send_dwell(block, 3, 3)
+    assert block.events[-1] == Status(dropped_record(3, 3, 3))
+
+
+def test_one_dwell_upstream_bounds_transfers():
+    run = Run("check", seed=1)
+    run.beam_ready(READY_ONE_DWELL)
+    run.dwell()
+    assert run.block.issued_high == 2
+    run.dwell(pause_at=100, pause=PAUSE_BIST)
+    assert run.block.hold_issued == 5
+    for index in range(2, 5):
+        assert run.dwell().index == index
+    bist_at = len(run.block.events)
+    assert run.dwell().slot == 0
+    assert run.block.events[bist_at] == Status(bist_record(0))

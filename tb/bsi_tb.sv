@@ -5,9 +5,10 @@ module bsi_tb;
   timeprecision 1ps;
 
   localparam int ScenarioDepth = 4096;
-  localparam int ExpectDepth = 16384;
+  localparam int ExpectDepth = 32768;
   localparam int TargetDepth = 64;
   localparam int ProgressLimit = 30000;
+  localparam longint NoLimit = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam real TckHalf = 20.0;
   // Inputs change at the falling edge of clk and outputs are read 1 ps later
   localparam real Settle = 0.001;
@@ -29,9 +30,16 @@ module bsi_tb;
   localparam byte OpStreamGaps = 8'h0E;
   localparam byte OpMaxCycles = 8'h0F;
   localparam byte OpBistBeamHold = 8'h10;
+  localparam byte OpDrain = 8'h11;
 
   localparam int PauseBist = 1;
   localparam int PauseReset = 2;
+  localparam int PauseBistPulse = 3;
+
+  // Cells of a dwell
+  localparam int CellsNoise = 0;
+  localparam int CellsUniform = 1;
+  localparam int CellsZero = 2;
 
   // Ready changes tied to a core reset
   localparam int ReadyAtAssert = 1;
@@ -41,6 +49,7 @@ module bsi_tb;
   localparam int ReadyLow = 1;
   localparam int ReadyRandom = 2;
   localparam int ReadyOneIn = 3;
+  localparam int ReadyOneDwell = 4;
 
   localparam int TapIdcode = 1;
   localparam int TapBypass = 2;
@@ -149,13 +158,18 @@ module bsi_tb;
     return value;
   endfunction
 
+  function automatic logic [31:0] cell_word(input logic [31:0] salt, input int doppler,
+                                           input int range_bin);
+    logic [31:0] key;
+    key = 32'(doppler * 256 + range_bin);
+    return mix32(salt ^ (key * 32'h9E37_79B9));
+  endfunction
+
   function automatic logic [11:0] noise_cell(input logic [31:0] salt, input int doppler,
                                              input int range_bin, input int shift);
-    logic [31:0] key;
     logic [31:0] word;
     logic [3:0]  level;
-    key = 32'(doppler * 256 + range_bin);
-    word = mix32(salt ^ (key * 32'h9E37_79B9));
+    word = cell_word(salt, doppler, range_bin);
     level = 4'd15;
     for (int bit_index = 15; bit_index >= 0; bit_index--) begin
       if (word[16 + bit_index]) begin
@@ -167,8 +181,10 @@ module bsi_tb;
   endfunction
 
   function automatic logic [127:0] data_beat(input logic [31:0] salt, input int shift,
-                                             input logic [3:0] set_id, input int index);
+                                             input logic [3:0] set_id, input int index,
+                                             input int cells);
     logic [127:0] beat;
+    logic [31:0]  word;
     logic [11:0]  power;
     int           doppler;
     int           range_bin;
@@ -176,7 +192,14 @@ module bsi_tb;
     doppler = index / 32;
     for (int k = 0; k < 8; k++) begin
       range_bin = 8 * (index % 32) + k;
-      power = noise_cell(salt, doppler, range_bin, shift);
+      case (cells)
+        CellsUniform: begin
+          word = cell_word(salt, doppler, range_bin);
+          power = word[11:0];
+        end
+        CellsZero: power = '0;
+        default: power = noise_cell(salt, doppler, range_bin, shift);
+      endcase
       if (set_id != 0) begin
         for (int target = 0; target < target_count; target++) begin
           if (target_set[target] == set_id && target_range[target] == 8'(range_bin)
@@ -313,14 +336,17 @@ module bsi_tb;
   longint      bist_running_until;
   longint      capture_cycle;
 
-  // From the packet boundary that follows a BIST start to the last capture of done = 0, no beat
-  // may be taken and no beam issued. The interface gives no latency for this hold, and the intake
-  // does take a beat or two past the boundary, so the check starts SyncMargin later. A beam waiting
-  // at the port then may have two issued beams behind it, which are offered in turn.
+  // From the packet boundary at which the intake stops for a BIST to the last capture of done = 0,
+  // no beat may be taken and no beam offered. Under the hold the intake goes on taking packets
+  // until every beam issued before it has been taken, so the boundary is the end of the first
+  // dwell whose header follows the last beam offer, or a time between packets when the port has
+  // been quiet for SyncMargin cycles. The interface gives no latency for the hold, and the intake
+  // does take a beat or two past the boundary, so the check starts SyncMargin later.
   bit          hold_requested;
-  bit          hold_beams_counted;
-  int          hold_beams_left;
   longint      hold_request_cycle;
+  longint      last_offer_cycle;
+  bit          packet_open;
+  longint      packet_header_cycle;
 
   // Beams that the next BIST start finds issued and waiting at the beam port, and for how long.
   // The limit is lowered at once, because the scheduler issues four beams ahead of the headers.
@@ -339,6 +365,18 @@ module bsi_tb;
   function automatic bit all_consumed();
     return sink_phase == phase_groups.size() - 1 && phase_complete();
   endfunction
+
+  // The start must reach the core well before this boundary, or the hold check is not armed
+  task automatic arm_hold();
+    if (cycle - hold_request_cycle < SyncMargin)
+      fail($sformatf("packet boundary only %0d cycles after the BIST start was written",
+                     cycle - hold_request_cycle));
+    hold_requested = 1'b0;
+    hold_watch = 1'b1;
+    hold_boundary = cycle;
+    hold_first_activity = 64'h7FFF_FFFF_FFFF_FFFF;
+    hold_running_until = cycle;
+  endtask
 
   task automatic open_pass(input int event_index);
     int first;
@@ -469,6 +507,7 @@ module bsi_tb;
   logic [3:0]  owed_beam [$];
   logic [7:0]  owed_sequence [$];
   longint      answered;
+  bit          dwell_open;
 
   task automatic beam_transfer(input logic [3:0] beam);
     longint position;
@@ -626,22 +665,22 @@ module bsi_tb;
         if (beam_hold == 0)
           beam_mode = ReadyHigh;
       end
-      beam_ready = ready_pattern(beam_mode, beam_parameter, beam_pattern_phase, beam_random)
-                   && beam_count < beam_limit;
+      if (beam_mode == ReadyOneDwell)
+        beam_ready = owed_beam.size() == 0 && !dwell_open && beam_count < beam_limit;
+      else
+        beam_ready = ready_pattern(beam_mode, beam_parameter, beam_pattern_phase, beam_random)
+                     && beam_count < beam_limit;
       #(Settle);
       if (judging && !ports_quiet() && beam_held && (!beam_valid || beam_id != beam_last))
         fail($sformatf("beam_valid or beam_id changed before the transfer of beam %0d", beam_last));
-      if (hold_watch && cycle > hold_boundary + SyncMargin) begin
-        if (!hold_beams_counted) begin
-          hold_beams_left = beam_valid ? 2 : 0;
-          hold_beams_counted = 1'b1;
-        end else if (beam_valid && !beam_held) begin
-          if (hold_beams_left == 0 && cycle < hold_first_activity)
-            hold_first_activity = cycle;
-          else if (hold_beams_left > 0)
-            hold_beams_left--;
-        end
-      end
+      if (beam_valid)
+        last_offer_cycle = cycle;
+      if (hold_requested && !packet_open && cycle >= hold_request_cycle + SyncMargin
+          && cycle > last_offer_cycle + SyncMargin)
+        arm_hold();
+      if (hold_watch && beam_valid && cycle > hold_boundary + SyncMargin
+          && cycle < hold_first_activity)
+        hold_first_activity = cycle;
       beam_held = beam_valid && !beam_ready;
       beam_last = beam_id;
       if (bist_watch && beam_valid && cycle < bist_first_activity)
@@ -916,7 +955,7 @@ module bsi_tb;
     repeat (cycles) @(negedge clk);
   endtask
 
-  task automatic send_beat(input logic [127:0] beat, input bit is_header);
+  task automatic send_beat(input logic [127:0] beat, input bit is_header, input bit is_last);
     bit taken;
     while (gap_rate != 0) begin
       gap_random = next_random(gap_random);
@@ -937,6 +976,14 @@ module bsi_tb;
         if (hold_watch && cycle > hold_boundary + SyncMargin && cycle < hold_first_activity)
           hold_first_activity = cycle;
         note_reopened(0, "beat taken");
+        if (is_header) begin
+          packet_open = 1'b1;
+          packet_header_cycle = cycle;
+        end
+        if (is_last) begin
+          packet_open = 1'b0;
+          dwell_open = 1'b0;
+        end
         if (trace)
           $display("trace %0d stream %h", cycle, beat);
         if (is_header && figure_on) begin
@@ -992,14 +1039,16 @@ module bsi_tb;
   task automatic pause_dwell(input int action, input longint argument);
     longint limit_after;
     longint waiting_cycles;
-    if (action == PauseBist) begin
+    if (action == PauseBist || action == PauseBistPulse) begin
       stream_idle(0);
       limit_after = start_beams_waiting > 0 ? start_beams_limit : beam_limit;
-      if (beam_count < beam_limit) begin
+      if (beam_limit != NoLimit && beam_count < beam_limit) begin
         wait (beam_count >= beam_limit);
         @(negedge clk);
       end
       tap_enqueue(TapStart, 128'h1, 0, 1'b0);
+      if (action == PauseBistPulse)
+        tap_enqueue(TapStart, 128'h0, 0, 1'b0);
       tap_idle();
       hold_requested = 1'b1;
       hold_request_cycle = cycle;
@@ -1027,10 +1076,12 @@ module bsi_tb;
     int           data_beats;
     int           pause_beat;
     int           pause_action;
+    int           cells;
     salt = command[31:0];
     data_beats = int'(command[53:44]);
     pause_beat = int'(command[75:66]);
     pause_action = int'(command[79:76]);
+    cells = int'(command[114:113]);
     if (command[61]) begin
       if (command[112])
         wait_owed();
@@ -1044,27 +1095,19 @@ module bsi_tb;
         return;
       header = dwell_header(beam ^ command[35:32], sequence_number + command[43:36]);
     end
+    dwell_open = 1'b1;
     for (int number = 0; number <= data_beats; number++) begin
       if (pause_action != 0 && number == pause_beat)
         pause_dwell(pause_action, longint'(command[111:80]));
       send_beat(number == 0 ? header
-                            : data_beat(salt, int'(command[55:54]), command[59:56], number - 1),
-                number == 0);
+                            : data_beat(salt, int'(command[55:54]), command[59:56], number - 1,
+                                        cells),
+                number == 0, number == data_beats);
     end
     dwells_sent++;
 
-    // The start must reach the core well before this boundary, or the hold check is not armed
-    if (hold_requested) begin
-      if (cycle - hold_request_cycle < SyncMargin)
-        fail($sformatf("packet boundary only %0d cycles after the BIST start was written",
-                       cycle - hold_request_cycle));
-      hold_requested = 1'b0;
-      hold_watch = 1'b1;
-      hold_beams_counted = 1'b0;
-      hold_boundary = cycle;
-      hold_first_activity = 64'h7FFF_FFFF_FFFF_FFFF;
-      hold_running_until = cycle;
-    end
+    if (hold_requested && packet_header_cycle > last_offer_cycle)
+      arm_hold();
   endtask
 
   task automatic report_figures();
@@ -1131,9 +1174,11 @@ module bsi_tb;
     bist_running_until = 0;
     capture_cycle = 0;
     hold_requested = 1'b0;
-    hold_beams_counted = 1'b0;
-    hold_beams_left = 0;
     hold_request_cycle = 0;
+    last_offer_cycle = 0;
+    packet_open = 1'b0;
+    packet_header_cycle = 0;
+    dwell_open = 1'b0;
     start_beams_waiting = 0;
     start_beams_cycles = 0;
     start_beams_limit = 0;
@@ -1145,7 +1190,7 @@ module bsi_tb;
     reopened = '0;
     beam_phase = 0;
     beam_count = 0;
-    beam_limit = 64'h7FFF_FFFF_FFFF_FFFF;
+    beam_limit = NoLimit;
     answered = 0;
     figure_on = 1'b0;
     figure_count = 0;
@@ -1199,11 +1244,11 @@ module bsi_tb;
       case (operation)
         OpDwell: dwell(command);
         OpRaw: begin
-          send_beat(scenario[pc], 1'b0);
+          send_beat(scenario[pc], 1'b0, 1'b0);
           pc++;
         end
         OpWait: stream_idle(value);
-        OpBeamLimit: beam_limit = value == 64'hFFFF_FFFF ? 64'h7FFF_FFFF_FFFF_FFFF : value;
+        OpBeamLimit: beam_limit = value == 64'hFFFF_FFFF ? NoLimit : value;
         OpWaitTransfers: begin
           stream_idle(0);
           if (beam_count < value) begin
@@ -1240,6 +1285,12 @@ module bsi_tb;
           beam_limit = beam_limit - start_beams_waiting;
         end
         OpStreamGaps: gap_rate = int'(command[7:0]);
+        OpDrain: begin
+          stream_idle(0);
+          tap_idle();
+          while (!phase_complete())
+            @(negedge clk);
+        end
         OpTarget, OpMaxCycles: ;
         OpEnd: begin
           stream_idle(0);

@@ -34,6 +34,19 @@ def reset(run, cycles, idle_edges=0, ready=0):
     run.cycles += cycles + 10
 
 
+def hold_beams(run, beams, cycles):
+    """Keep beams waiting at the beam port for some cycles after the next BIST start."""
+    run.commands.append(command(OP_BIST_BEAM_HOLD, cycles << 16 | beams))
+    run.limit -= beams
+    run._apply_limit()
+
+
+def release_beams(run, beams):
+    """Tell the model where in the stream the held beams are taken."""
+    run.limit += beams
+    run._apply_limit()
+
+
 def handshake():
     run = Run("handshake", seed=111)
     run.plant(1, EDGE_TARGETS)
@@ -104,16 +117,20 @@ def handshake():
     # A BIST started mid-dwell while det_ready is held low, so the passes cannot drain yet. One
     # beam is issued and waits at the beam port until well after the output drains, and the BIST
     # must wait for its transfer. The port's skid register stays empty, so only its output
-    # register tells that a beam is still out.
+    # register tells that a beam is still out. Under the hold the intake goes on taking the three
+    # dwells already owed, which end well inside the 12,000 cycles, and then the held beam's dwell,
+    # which follows its transfer at once. It stops only after that dwell.
     run.beam_limit(54)
-    run.commands.append(command(OP_BIST_BEAM_HOLD, 12000 << 16 | 1))
+    hold_beams(run, 1, 12000)
     run.det_ready(READY_HIGH)
     run.dwell()
     run.det_ready(READY_LOW, hold=9000)
-    run.dwell(pause_at=120, pause=PAUSE_BIST, pause_arg=54)
+    run.dwell(pause_at=120, pause=PAUSE_BIST, pause_arg=53)
     run.tap(TAP_POLL, 0)
-    for _ in range(4):
+    for _ in range(3):
         run.dwell()
+    release_beams(run, 1)
+    run.dwell()
     run.tap_wait()
 
     # Traffic again, ready toggling
