@@ -1,6 +1,61 @@
 Partition sign-off
 ==================
 
+New layout run with the 16-entry pass queue
+-------------------------------------------
+
+Commit 37b8550 gave the pass queue 16 entries (``runs/rtl_repairs.rst``), so the partition was laid
+out again from synthesis by ``make bsi_partition-gds bsi_partition-views THREADS=8`` on a machine
+with no earlier build (flow and scripts of commit 30b0a94, the same as the signed-off build's). It
+took 3 h 40 min: detailed routing 50 minutes, and the ECO stage's route of 724 nets about as long,
+beside the bench and CI runs of the same session. The flow's figures:
+
+.. code-block:: text
+
+   synthesis    39,130 cells (38,463 before), 9,467 flops on clk (9,336)
+   placement    setup -3.0 ps, hold +3.9 ps
+   clock tree   setup +0.6 ps, hold -8.5 ps
+   route        0 violations, 0 antenna rounds
+   ECO          setup +16.4 ps, hold +6.0 ps; 3 hold cells ahead of the scan endpoints, 724 nets
+                routed again, 0 violations
+   final        setup +15.7 ps, hold +2.7 ps (flow extraction)
+
+``signoff run signoff/bsi_partition.toml -j 6 --record --out build/signoff/bsi_partition`` on the
+checkout of commit f4673cc (the bench phases of ``runs/rtl_repairs.rst`` included) gave SIGNOFF PASS
+with 27 checks in 42 minutes. The lock check was not applicable in that first run, because the
+build's checkout had no lock folder beside it. With the lock folder in place, the same command ran
+again and gave SIGNOFF PASS with 28 checks and the same 15 recorded figures. IR (estimate) is
+0.368% on VDD and 0.438% on VSS, within the partition's 0.6%.
+
+.. list-table:: Recorded figures
+   :header-rows: 1
+
+   * - Figure
+     - Before (build of 988a09e's flow)
+     - New build
+   * - Setup at SS
+     - +10.2 ps
+     - +8.7 ps
+   * - Hold at FF
+     - +4.4 ps
+     - +2.7 ps
+   * - Synthesized cells
+     - 38,463
+     - 39,130
+   * - Cell area
+     - 7,081.1 um²
+     - 7,214.5 um²
+   * - Power (estimate)
+     - 9.44 mW
+     - 9.73 mW
+   * - Die
+     - 22,544 um²
+     - 22,544 um²
+
+The own checks that read only the partition passed on the same build: utilization 61.02% (at
+least 56%) with the outline at 1.9917:1, and SLVT 72 of 45,421 cells (0.16%). The shift simulation
+passed all eight chains (``runs/scan.rst``).
+
 Run again on the checkout of commit 78016c3
 -------------------------------------------
 

@@ -41,3 +41,8 @@ build-U,bsi_top,closure,16.3,0.0,8.0,0,0 (router),4644.5,30548,78016c3,setup siz
 build-U,bsi_top,sign-off,16.3,0.0,8.0,0,0 (drc on 468 windows),4562.1,30548,78016c3,SIGNOFF PASS 30 checks (--record); clock slew 57.2 ps TT; port skew 24.1 ps; IR 0.90% (estimate); own checks: flat timing passes SS/FF (+14.9/+183.5 setup) and IR sum 1.430%; clock balance fails (spread of all 49.3 ps SS)
 trial-V,bsi_top,final,21.9,0.0,8.0,0,0 (router),4646.4,30558,after 78016c3,trim with its incremental route held to M4-M7 (flow layers back for the detailed route after DRT-0255); not committed; sign-off limited run: hold -5.1 ps FF; clock pins 46.2 ps apart and spread of all 80.0 ps SS (worse than build-U)
 trial-W,bsi_top,final,6.4,0.0,8.0,0,0 (router),4648.8,30580,after 4a7143b,second run of the trim on build-U's closure database (delay chains' do-not-touch lifted) + closure; not committed; clocks and parasitics pass; clock pins 33.6 ps apart and spread of all 47.7 ps SS (39.0 FF)
+build-X,bsi_partition,final,15.7,0.0,2.7,0,0 (router),7308.8,48657,30b0a94,16-entry pass queue; rebuilt from synthesis on a machine with no earlier build; ECO routed 724 nets again with 3 hold cells; 39130 synthesized cells
+build-X,bsi_partition,sign-off,8.7,0.0,2.7,0,0 (drc),7214.5,45421,f4673cc,SIGNOFF PASS (--record); 9.73 mW (estimate); utilization 61.02%; SLVT 0.16%; scan shift 8 chains pass
+build-X,bsi_top,placement,-162.0,-29239.4,40.2,not run,not run,4013.4,25641,30b0a94,intake repair; 19552 synthesized cells; chains 1646 x 3 and 1645
+build-X,bsi_top,clock tree,0.4,0.0,4.9,not run,not run,4330.9,28070,30b0a94,trunk pins 335.2 to 337.7 ps estimated (spread 2.5 ps); partition insertion 267.7 ps from the new views
+build-X,bsi_top,global route,0.3,0.0,5.0,0,not run,4418.9,28594,30b0a94,detailed route then ended with 0 violations; the ECO stage was running at the stop

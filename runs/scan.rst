@@ -73,3 +73,18 @@ On the routed partition of commit a604d22 (9,336 flops after the synthesis chang
 (``SCAN SHIFT PASS: 8 chains``, each ``1167 flops, inverting``). On the signed-off top, the build of commit
 988a09e, ``run_shift.py --netlist build/bsi_top/6_final.odb`` with the routed partition's database
 and chains passed all 68 chains (``SCAN SHIFT PASS: 68 chains``) in 3 minutes 43 seconds.
+
+On the new partition built for the 16-entry pass queue (flow of commit 30b0a94, 9,467 flops in
+chains of 1,184, 1,184, 1,184 and five of 1,183), ``run_shift.py --netlist
+build/bsi_partition/6_final.odb --chains build/bsi_partition/scan_chains.txt`` passed all eight
+chains::
+
+   ok   chain 0: 1184 flops, not inverting
+   ok   chain 3: 1183 flops, inverting
+   SCAN SHIFT PASS: 8 chains
+
+The top of the same build was stitched at placement with chains 64 to 66 of 1,646 flops and chain 67
+of 1,645 (6,583 top flops). Its shift has not run, because its layout run had not reached the final
+database when this was written. The top of the signed-off build of commit 78016c3's flow (4 chains
+of 1,645 to 1,646) was shifted with 68 chains passing (``SCAN SHIFT PASS: 68 chains``) on that build's databases.
+That run is recorded only in the message of commit 4a7143b, and its log is not kept.

@@ -2,18 +2,18 @@ name,figure,value
 bsi_partition,bench_dwell_cycles,516
 bsi_partition,bench_workload_end_ns,23839
 bsi_partition,bench_workload_start_ns,4904
-bsi_partition,cell_area_um2,7081.05
+bsi_partition,cell_area_um2,7214.46
 bsi_partition,core_area_um2,21185.2
 bsi_partition,die_area_um2,22544
 bsi_partition,excepted_endpoints,0
 bsi_partition,exceptions,2
-bsi_partition,hold_slack_ns,0.004444
+bsi_partition,hold_slack_ns,0.002704
 bsi_partition,period_ns,0.94118
-bsi_partition,power_mw,9.44461
-bsi_partition,setup_slack_ns,0.010214
-bsi_partition,synth_cells,38463
-bsi_partition,timed_endpoints,38494
-bsi_partition,wire_length_um,293972
+bsi_partition,power_mw,9.72878
+bsi_partition,setup_slack_ns,0.008672
+bsi_partition,synth_cells,39130
+bsi_partition,timed_endpoints,39018
+bsi_partition,wire_length_um,296991
 bsi_top,bench_dwell_cycles,516
 bsi_top,bench_workload_end_ns,23839
 bsi_top,bench_workload_start_ns,4904

@@ -5,51 +5,65 @@
 Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.0625 GHz
 (941.18 ps). The top level `bsi_top` holds eight copies of one hardened partition
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
-own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS. **The current flow, commit 78016c3, is signed off: both levels give SIGNOFF PASS on
-its build** (partition 28 checks, top 30, both with `--record`; setup +16.3 ps at SS and hold
-+8.0 ps at FF at the top), and `views/` and `runs/signoff.csv` are that build's. Four of the
-project's own checks pass on it, flat timing at SS and FF among them; the clock balance between
-the partitions and the spine registers fails (49.3 ps against 25 ps, `signoff/pending`). That build
-continues the staged build of commit 7167662 (its databases up to the stage of last fixes, which
-`make` found up to date by their content stamps) through the clock trim, the closure stage, fill,
-GDS and views (`runs/top_signoff.rst`). A clean rebuild by `make signoff` from an empty `build/`
-has not been run on this commit.
+own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS.
+
+**The current commit is not signed off.** Two RTL repairs came after the last signed-off build:
+the partition's pass queue holds 16 entries (commit 37b8550), and under a BIST hold the intake takes
+packets until every issued beam has been taken (commit 84347d2). Bench phases that fail on the RTL
+before them and pass after are in `runs/rtl_repairs.rst`. Their new layout run of both levels, from
+synthesis on the unchanged flow:
+- `bsi_partition` is rebuilt to GDS and views and gives **SIGNOFF PASS** with 28 checks
+  (`--record`, setup +8.7 ps at SS, hold +2.7 ps at FF), and its shift simulation passes
+  (`runs/partition_signoff.rst`, `runs/scan.rst`);
+- `bsi_top` had reached its ECO stage (detailed routing ended with 0 violations; the ECO stage was running)
+  when this was written, so its sign-off, own checks and shift simulation have not run on the
+  repaired RTL, and `views/` and the hand-off documents are not rebuilt from it.
+
+The last signed-off top is the build of commit 78016c3's flow on the RTL before the repairs: SIGNOFF
+PASS at both levels (partition 28 checks, top 30, both with `--record`; setup +16.3 ps at SS and
+hold +8.0 ps at FF at the top), and `views/` and the top's rows of `runs/signoff.csv` are that
+build's. Four of the project's own checks passed on it, flat timing at SS and FF among them; the
+clock balance between the partitions and the spine registers failed (49.3 ps against 25 ps,
+`signoff/pending`). That build continued the staged build of commit 7167662 through the clock trim,
+the closure stage, fill, GDS and views (`runs/top_signoff.rst`).
 
 Release 1.0 is cut from commit 988a09e's flow, whose build was signed off at both levels and passed
 `signoff run --release`; `make -j2 signoff` from a clean clone of commit fd3c4a3 rebuilt it
 byte-identical (SHA-256 in the manifest of that time, `runs/top_signoff.rst`). The current flow
 differs from it by the kept port registers (commit ea2ca19), the clock trees of the ECO, the clock
-trim and the closure stage. No release run has been made on the current build.
+trim and the closure stage, and the current RTL by the two repairs above. No release run has been
+made on a later build.
 
 ## Targets and results
 
-Every top figure below comes from the build of commit 78016c3's flow: its sign-off run with
-`--record` (`runs/top_signoff.rst`) and the project's own checks on the same build
-(`runs/own_checks.rst`). The partition's figures come from its sign-off run with `--record` on the
-same checkout, which gave the figures of its earlier sign-off and release runs again
-(`runs/partition_signoff.rst`). Figures that rest on the typical-only bank model or on the bank
-power figure are estimates.
+Every top figure below comes from the signed-off build of commit 78016c3's flow, on the RTL before
+the repairs: its sign-off run with `--record` (`runs/top_signoff.rst`) and the project's own checks
+on the same build (`runs/own_checks.rst`). The summed IR drop uses that build's partition. Every
+partition figure comes from the new build of the repaired RTL and its sign-off run with `--record`
+on the checkout of commit f4673cc (`runs/partition_signoff.rst`). The bench rows hold for the current
+RTL at both levels. Figures that rest on the typical-only bank model or on the bank power figure are
+estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 520 cycles a dwell | 516 | bench `workload`, top sign-off run |
 | Stream and halo latency | at most 6 and 5 cycles | 6 and 4 | `make spine-latency` on RTL 66e4249 (`runs/spine_latency.rst`) |
-| Coverage | 90% lines and branches | top 99.66% lines, 98.46% branches; partition 100%, 100% | top and partition sign-off runs |
+| Coverage | 90% lines and branches | top 99.66% lines, 98.46% branches (also on the current RTL in CI); partition 100%, 100% | top and partition sign-off runs, `.ci/run` (`runs/rtl_repairs.rst`) |
 | Mutants | 85% all, 70% control | top 96.7%, 100%; partition passes; survivors in `runs/mutants_survivors.txt` | top and partition sign-off runs |
-| Partition cells | 25,000 estimate, 50,000 ceiling | 38,463 synthesized, 44,446 placed (CFAR_LANES 2, `runs/lanes.rst`) | partition sign-off run |
+| Partition cells | 25,000 estimate, 50,000 ceiling | 39,130 synthesized, 45,421 logic cells in the final database (CFAR_LANES 2, `runs/lanes.rst`) | partition sign-off run, `make check-slvt` |
 | Top cells | 13,000 estimate, 26,000 ceiling | 19,383 synthesized; 17,983 counted by the size check (buffers and ties aside, partitions not counted) | top sign-off run |
-| Partition outline | 2:1 at 56%, die at most 22,600 um² | 211.896 x 106.392 um (22,544 um²), 60.39% | partition sign-off goals, `make check-utilization` |
+| Partition outline | 2:1 at 56%, die at most 22,600 um² | 211.896 x 106.392 um (22,544 um²), 61.02% | partition sign-off goals, `make check-utilization` |
 | Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,067 um²); goal passes | top sign-off goals |
-| Partition timing | met at sign-off | setup +10.2 ps (SS), hold +4.4 ps (FF) | partition sign-off run |
-| Partition power, IR (estimates) | IR within its share | 9.44 mW, 0.53% | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, run again on commit 78016c3's checkout with `--record`; release run **SIGNOFF PASS**, 29 (earlier checkout, same databases) | `runs/partition_signoff.rst` |
+| Partition timing | met at sign-off | setup +8.7 ps (SS), hold +2.7 ps (FF) | partition sign-off run |
+| Partition power, IR (estimates) | IR within its share | 9.73 mW, 0.44% | partition sign-off run |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record`, on the new build of the repaired RTL (checkout of commit f4673cc); no release run on it | `runs/partition_signoff.rst` |
 | Top timing | met at sign-off | setup +16.3 ps (SS), hold +8.0 ps (FF), every mode and corner | top sign-off run |
 | Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 272.4 to 287.6 ps routed (15.2 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/own_checks.rst`) |
 | Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 57.2 ps; 24.1 ps (limit 47.1 ps) | top sign-off run |
 | Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 0.903% (VSS), sum with the partition 1.430% (1.787% at 1.25 times); block power 89.49 mW | top sign-off run, `make check-ir` |
 | Top DRC | no class beyond a stock block's | passes on the default draw (468 of 2,340 windows); `--seed 2` passed on the build of release 1.0 and was not run on this build | top sign-off run (`runs/top_signoff.rst`) |
-| SLVT share | at most 28% | 0.13% partition, 0.57% top | `make check-slvt` |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 8 x 1,167 in the partition, 4 x 1,645 to 1,646 at the top; shift passes on the routed partition and on the signed-off top of commit 78016c3's flow (68 chains) | `make scan-shift` (`scripts/scan_shift/run_shift.py`), `runs/scan.rst` |
+| SLVT share | at most 28% | 0.16% partition, 0.57% top | `make check-slvt` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 1,183 to 1,184 in the partition, 1,645 to 1,646 at the top (both builds); shift passes on the new partition (8 chains) and passed on the signed-off top of commit 78016c3's flow (68 chains); not run on the new top | `make scan-shift` (`scripts/scan_shift/run_shift.py`), `runs/scan.rst` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); no release run on this build (release 1.0: 31 on the build of 988a09e) | `runs/top_signoff.rst` |
 | Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **passes**: SS setup +14.9 ps (spine ports +129.5 ps), hold +11.4 ps; FF setup +183.5 ps, hold +3.2 ps; no boundary pin over its limits (the build of release 1.0 read -19.2 ps at SS) | `make flat-timing` (`runs/own_checks.rst`) |
 | Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -26.5 to +24.0 ps from their partition at SS, 49.3 ps spread of all (40.1 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
@@ -59,8 +73,8 @@ power figure are estimates.
 Closed: specification and review tables (`doc/`), reference model, RTL of both levels, the
 self-checking bench, spine latency monitor and four-state simulation, SDC for both levels and
 modes, scan insertion and the shift simulation, and the flow to GDS with a scripted ECO stage. The
-partition and the top are signed off on the current flow (release runs on the build of release
-1.0). The top has a clock trunk designed for it (an
+partition is signed off on the current RTL and flow. The top was signed off on the current flow with
+the RTL before the two repairs (release runs on the build of release 1.0). The top has a clock trunk designed for it (an
 H-tree from the south-middle port to the eight partition pins, spine registers in cluster trees
 delayed by the partition's insertion, `doc/plan.rst` and `runs/top_clock.rst`), registered east
 ports, and a routed database and GDS built by the committed flow (its ECO, last fixes, clock trim
@@ -80,9 +94,19 @@ cost one cycle on each east port and no throughput, and their review is in `doc/
 merged the ports' equal stream and reset registers (320 of the 1,024 `in_data` registers were
 left, one driving the pins of up to four partitions), which flat timing at SS read as -19.2 ps.
 It changes no cycle: bench, mutants, coverage, the spine latencies and the four-state run give the
-same figures as before (`runs/own_checks.rst`). It is not in release 1.0, and it is in the current signed-off build.
+same figures as before (`runs/own_checks.rst`). It is not in release 1.0, and it is in the last signed-off build.
+Two repairs came after the layout, each with a bench phase that fails without it
+(`runs/rtl_repairs.rst`): `bsi_cfar_pass_queue` holds 16 passes, because missed or dropped last
+visits close their slots at once and up to 12 passes can wait behind a running one, and
+`bsi_intake` under a BIST hold takes packets until the scheduler's quiet level arrives, because an
+upstream that takes a beam only once its dwell has gone otherwise never let the drain finish.
 
-Open, with its figures in `signoff/pending` (sign-off of the current build holds nothing open):
+Open, with its figures in `signoff/pending`:
+- The top's new layout run on the repaired RTL is not finished, so the top is not signed off on
+  the current commit, and its own checks, shift simulation, `views/`, the test register
+  description's chain table and the figures of the integration notes and the grid note are not yet
+  from it. The integration notes and the grid note still give the build of commit 988a09e, and
+  the test register description the top chains of the build of commit 89fb798.
 - Clock balance (own check): a spread of all of 49.3 ps at SS (40.1 ps at FF) against 25 ps on
   the signed-off build of commit 78016c3, with the partition pins 15.2 ps apart and spine
   registers -26.5 to +24.0 ps from their partition. The clock trim balanced both on the
@@ -93,8 +117,10 @@ Open, with its figures in `signoff/pending` (sign-off of the current build holds
   trials did not help and are not committed: holding the trim's route to M4 to M7 (80.0 ps) and
   a second trim on the new extraction (47.7 ps, pins 33.6 ps apart). Next: trim by sizing in
   place only, or route the trunk's branch nets by script.
-- `drc` with another `--seed` and a release run were not run on the current build; a clean
-  rebuild of the current commit by `make signoff` was not run either.
+- `drc` with another `--seed` and a release run were not run on a later build than release 1.0's.
+  The run of both levels above is a rebuild from synthesis by `make` on a machine with no earlier
+  build, but it was started stage by stage (`make bsi_partition-gds bsi_partition-views`, then
+  `make bsi_top-gds`), not as one `make signoff`.
 - Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
   the RTL change it names was not made.
 
@@ -153,7 +179,9 @@ both levels and the floorplan and chain check.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, builds the hand-off views and
 runs `signoff run` on each, partition first, then the project's own checks (`make own-checks`:
-SLVT share, utilization and outline, clock balance, summed IR drop and flat timing). Stages are
+SLVT share, utilization and outline, clock balance, summed IR drop and flat timing) and the scan
+shift simulation of both levels on their final databases (`make scan-shift`). All of these run
+with `make -k`, and the target fails when any of them fails. Stages are
 also reachable one by one: `make bsi_partition-{synth,floorplan,pdn,place,cts,grt,route,final,gds,views}`
 and the same for `bsi_top`, `make scan-shift`, `make layout-images`. A stage is redone when the
 content of its scripts, constraints or settings section changes. `build/` should be a link to a
