@@ -56,6 +56,18 @@ The own checks that read only the partition passed on the same build: utilizatio
 least 56%) with the outline at 1.9917:1, and SLVT 72 of 45,421 cells (0.16%). The shift simulation
 passed all eight chains (``runs/scan.rst``).
 
+``signoff run signoff/bsi_partition.toml --only drc --seed 2 -j 4 --out
+build/signoff/part_drc_seed2`` on the same GDS drew another 49 of the die's 242 windows and passed
+(3 of 3 items, 961 s; 17,533 markers in the 16 rules that stock blocks break too, not judged). As
+a run with ``--only``, it is no sign-off of its own.
+
+``signoff run signoff/bsi_partition.toml --release -j 6 --out build/signoff/part_release`` on the
+checkout of commit 21ee06b (the same RTL and flow), beside the top's ECO stage, applied the release
+bars and gave SIGNOFF PASS with 29 checks in 56 minutes (gate-level simulation 20 of 20 items,
+mutants 2 of 2, drc 3 of 3), with the same 15 figures as the ``--record`` run::
+
+   SIGNOFF PASS bsi_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Run again on the checkout of commit 78016c3
 -------------------------------------------
 
