@@ -46,3 +46,6 @@ build-X,bsi_partition,sign-off,8.7,0.0,2.7,0,0 (drc),7214.5,45421,f4673cc,SIGNOF
 build-X,bsi_top,placement,-162.0,-29239.4,40.2,not run,not run,4013.4,25641,30b0a94,intake repair; 19552 synthesized cells; chains 1646 x 3 and 1645
 build-X,bsi_top,clock tree,0.4,0.0,4.9,not run,not run,4330.9,28070,30b0a94,trunk pins 335.2 to 337.7 ps estimated (spread 2.5 ps); partition insertion 267.7 ps from the new views
 build-X,bsi_top,global route,0.3,0.0,5.0,0,not run,4418.9,28594,30b0a94,detailed route then ended with 0 violations; the ECO stage was running at the stop
+build-X,bsi_top,ECO,15.4,0.0,10.0,0,0 (router),4548.8,29809,30b0a94,detailed route's extraction read -31.2/-19.8 before it; clock balance 429 leaves -36.0 to +61.5 ps off (partition insertion 267.7 ps) with 215 delay cells and 0 leaves moved; 11 leaves split; 121 partition outputs buffered; 28153 nets routed again (2 h 1 min)
+build-X,bsi_top,last fixes,16.2,0.0,4.6,0,0 (router),4572.7,30045,30b0a94,ECO's extraction read -7.1/-9.8; 17 slew buffers; 17 resized 8 swapped; 219 hold cells; 28095 nets routed again (1 h 45 min)
+build-X,bsi_top,clock trim,15.4,0.0,8.0,0,0 (router),4581.5,30102,30b0a94,trim's own report on the parasitics of the route before it (the last fixes' extraction read -8.0/-2.8 there); partition pins 245.3-276.6 -> 275.4-279.5 ps with 3 columns trimmed; 229 free leaves -22.7/+24.5 -> -9.2/+11.0 ps off with 170 trimmed; 427 nets routed again (51 min)

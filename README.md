@@ -13,11 +13,15 @@ packets until every issued beam has been taken (commit 84347d2). Bench phases th
 before them and pass after are in `runs/rtl_repairs.rst`. Their new layout run of both levels, from
 synthesis on the unchanged flow:
 - `bsi_partition` is rebuilt to GDS and views and gives **SIGNOFF PASS** with 28 checks
-  (`--record`, setup +8.7 ps at SS, hold +2.7 ps at FF), and its shift simulation passes
+  (`--record`, setup +8.7 ps at SS, hold +2.7 ps at FF) and with 29 under `--release`, drc
+  passes on a second draw of windows, and its shift simulation passes
   (`runs/partition_signoff.rst`, `runs/scan.rst`);
-- `bsi_top` had reached its ECO stage (detailed routing ended with 0 violations; the ECO stage was running)
-  when this was written, so its sign-off, own checks and shift simulation have not run on the
-  repaired RTL, and `views/` and the hand-off documents are not rebuilt from it.
+- `bsi_top` had passed detailed routing (0 violations), the ECO stage (setup +15.4 ps, hold
+  +10.0 ps in its own report), the stage of last fixes (+16.2 / +4.6 ps) and the clock trim
+  (partition pins 275.4 to 279.5 ps in the trim's own figures) when this was written, and its
+  closure stage was running (`runs/runs.csv`, build-X rows). Its final database is not built, so
+  its sign-off, own checks and shift simulation have not run on the repaired RTL, and `views/` and
+  the hand-off documents are not rebuilt from it.
 
 The last signed-off top is the build of commit 78016c3's flow on the RTL before the repairs: SIGNOFF
 PASS at both levels (partition 28 checks, top 30, both with `--record`; setup +16.3 ps at SS and
@@ -49,14 +53,14 @@ estimates.
 | Throughput | at most 520 cycles a dwell | 516 | bench `workload`, top sign-off run |
 | Stream and halo latency | at most 6 and 5 cycles | 6 and 4 | `make spine-latency` on RTL 66e4249 (`runs/spine_latency.rst`) |
 | Coverage | 90% lines and branches | top 99.66% lines, 98.46% branches (also on the current RTL in CI); partition 100%, 100% | top and partition sign-off runs, `.ci/run` (`runs/rtl_repairs.rst`) |
-| Mutants | 85% all, 70% control | top 96.7%, 100%; partition passes; survivors in `runs/mutants_survivors.txt` | top and partition sign-off runs |
+| Mutants | 85% all, 70% control | top 96.7%, 100%; on a second draw (`--seed 2`, current RTL) 90.0%, 100%; partition passes; survivors in `runs/mutants_survivors.txt` | top and partition sign-off runs, `--only mutants --seed 2` |
 | Partition cells | 25,000 estimate, 50,000 ceiling | 39,130 synthesized, 45,421 logic cells in the final database (CFAR_LANES 2, `runs/lanes.rst`) | partition sign-off run, `make check-slvt` |
 | Top cells | 13,000 estimate, 26,000 ceiling | 19,383 synthesized; 17,983 counted by the size check (buffers and ties aside, partitions not counted) | top sign-off run |
 | Partition outline | 2:1 at 56%, die at most 22,600 um² | 211.896 x 106.392 um (22,544 um²), 61.02% | partition sign-off goals, `make check-utilization` |
 | Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,067 um²); goal passes | top sign-off goals |
 | Partition timing | met at sign-off | setup +8.7 ps (SS), hold +2.7 ps (FF) | partition sign-off run |
 | Partition power, IR (estimates) | IR within its share | 9.73 mW, 0.44% | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record`, on the new build of the repaired RTL (checkout of commit f4673cc); no release run on it | `runs/partition_signoff.rst` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record`, on the new build of the repaired RTL (checkout of commit f4673cc); `--release` passes with 29 checks (checkout of commit 21ee06b), and drc passes on a second draw (`--seed 2`) | `runs/partition_signoff.rst` |
 | Top timing | met at sign-off | setup +16.3 ps (SS), hold +8.0 ps (FF), every mode and corner | top sign-off run |
 | Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 272.4 to 287.6 ps routed (15.2 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/own_checks.rst`) |
 | Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 57.2 ps; 24.1 ps (limit 47.1 ps) | top sign-off run |
@@ -117,8 +121,9 @@ Open, with its figures in `signoff/pending`:
   trials did not help and are not committed: holding the trim's route to M4 to M7 (80.0 ps) and
   a second trim on the new extraction (47.7 ps, pins 33.6 ps apart). Next: trim by sizing in
   place only, or route the trunk's branch nets by script.
-- `drc` with another `--seed` and a release run were not run on a later build than release 1.0's.
-  The run of both levels above is a rebuild from synthesis by `make` on a machine with no earlier
+- The top's `drc` with another `--seed` and its release run were not run on a later build than
+  release 1.0's; the new partition passed both (`runs/partition_signoff.rst`). The run of both
+  levels above is a rebuild from synthesis by `make` on a machine with no earlier
   build, but it was started stage by stage (`make bsi_partition-gds bsi_partition-views`, then
   `make bsi_top-gds`), not as one `make signoff`.
 - Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
