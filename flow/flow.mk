@@ -71,6 +71,8 @@ $(eval $(call stamp,bsi_top-eco,$(call stage_inputs,bsi_top,ECO,eco.tcl extract.
 $(eval $(call stamp,bsi_top-post,$(call stage_inputs,bsi_top,Last fixes,eco_post.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-trim,$(call stage_inputs,bsi_top,Clock trim,clock_trim.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-close,$(call stage_inputs,bsi_top,Closure,eco_close.tcl extract.tcl)))
+$(eval $(call stamp,bsi_top-fix,$(call stage_inputs,bsi_top,Sign-off fixes,eco_fix.tcl extract.tcl)))
+$(eval $(call stamp,bsi_top-vt,$(call stage_inputs,bsi_top,Threshold swaps,eco_vt.tcl)))
 $(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Fill,final.tcl)))
 $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 
@@ -200,7 +202,13 @@ $(TOP)/5_5_trim.odb: $(TOP)/5_4_post.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/
 $(TOP)/5_6_close.odb: $(TOP)/5_5_trim.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-close
 	$(call run_openroad,bsi_top,$(TOP)/close,eco_close.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_6_close.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
+$(TOP)/5_7_fix.odb: $(TOP)/5_6_close.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-fix
+	$(call run_openroad,bsi_top,$(TOP)/fix,eco_fix.tcl)
+
+$(TOP)/5_8_vt.odb: $(TOP)/5_7_fix.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-vt
+	$(call run_openroad,bsi_top,$(TOP)/vt,eco_vt.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_8_vt.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
 	$(call run_openroad,bsi_top,$(TOP)/final,final.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_top-gds

@@ -215,8 +215,57 @@ set trim_leaf_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx
 set close_setup_margin 15
 set close_hold_margin 8
 
+# Sign-off fixes
+set fix_input 5_6_close
+# Named edits on the closed database (flow/eco_fix.tcl). On the build of
+# commit 30b0a94's flow, sign-off's clocks and electrical checks missed on
+# the closed database while setup and hold passed:
+# - Port skew 58.3 ps at SS against 47.1 ps: 30 of u_beam_edge's output
+#   registers sat on four leaves that the clock trim had delayed toward the
+#   spine registers beside them. Their clock buffers take the SLVT cell of the
+#   same size, which brings them 4 to 14 ps earlier. A larger shift would cost
+#   out_data's setup, which had 26 to 49 ps, so the leaves are not moved
+#   further.
+set fix_vt_swaps {
+  clktrim_3713614 BUFx8_ASAP7_75t_SL
+  clkbuf_leaf_25_clknet_clktrunk_spine_3 BUFx4_ASAP7_75t_SL
+  clktrim_3813615 BUFx4_ASAP7_75t_SL
+  clkbuf_leaf_26_clknet_clktrunk_spine_3 BUFx5_ASAP7_75t_SL
+  clktrim_2813605 BUFx4_ASAP7_75t_SL
+  clktrim_2713604 BUFx4_ASAP7_75t_SL
+}
+# - Clock slew 84.9 ps at TT against 60 ps at 17 of the TAP's data shift
+#   registers: their tck buffer drove them over 70 um of wire.
+set fix_centred_drivers {wire9793}
+# - Transition 353.8 ps at SS against 320 ps at one buffer input, 131 um from
+#   its BUFx2 driver on a partition's detection output.
+set fix_repeaters {place8369/A BUFx4_ASAP7_75t_R}
+
+# Threshold swaps
+set vt_input 5_7_fix
+# Swaps on the routed database (flow/eco_vt.tcl), which route nothing again.
+# On the build of commit 30b0a94's flow, moving wire9793 (above) lengthened
+# the net of load_slew9794, which also drives the TAP's clkbuf_eco_3, and the
+# final stage read hold -4.55 ps at FF from u_tap.state_q[5] to
+# u_tap.instruction_shift_q[1] and [3]. The launching register takes the
+# slower RVT cell and the capturing leaf the faster SLVT cell, which gave
+# +9.5 ps on those paths and +7.6 ps as the TAP's worst hold in a session
+# with the final stage's parasitics. Both are on tck, whose setup has over
+# 3.8 ns to spare.
+# The sign-off fixes' swaps left one u_beam_edge output register 0.4 ps over
+# the port skew limit at SS (47.5 ps against 47.1 ps, in a sign-off run
+# limited to slack, clocks and electrical). The branch buffer above the four
+# leaves takes the SLVT cell too: in a session with that run's parasitics it
+# brought them about 5 ps earlier, with setup into u_beam_edge's output
+# registers about 5 ps smaller and hold unchanged.
+set vt_swaps {
+  {u_tap.state_q\[5\]$_DFF_PN0_} DFFASRHQNx1_ASAP7_75t_R
+  clkbuf_eco_3 BUFx8_ASAP7_75t_SL
+  clkbuf_2_3__f_clknet_clktrunk_spine_3 BUFx12f_ASAP7_75t_SL
+}
+
 # Fill
-set final_input 5_6_close
+set final_input 5_8_vt
 # Cells of each threshold, since the placer keeps implants apart
 set fill_cells {}
 foreach vt {L R SL} {
