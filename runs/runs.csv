@@ -49,3 +49,7 @@ build-X,bsi_top,global route,0.3,0.0,5.0,0,not run,4418.9,28594,30b0a94,detailed
 build-X,bsi_top,ECO,15.4,0.0,10.0,0,0 (router),4548.8,29809,30b0a94,detailed route's extraction read -31.2/-19.8 before it; clock balance 429 leaves -36.0 to +61.5 ps off (partition insertion 267.7 ps) with 215 delay cells and 0 leaves moved; 11 leaves split; 121 partition outputs buffered; 28153 nets routed again (2 h 1 min)
 build-X,bsi_top,last fixes,16.2,0.0,4.6,0,0 (router),4572.7,30045,30b0a94,ECO's extraction read -7.1/-9.8; 17 slew buffers; 17 resized 8 swapped; 219 hold cells; 28095 nets routed again (1 h 45 min)
 build-X,bsi_top,clock trim,15.4,0.0,8.0,0,0 (router),4581.5,30102,30b0a94,trim's own report on the parasitics of the route before it (the last fixes' extraction read -8.0/-2.8 there); partition pins 245.3-276.6 -> 275.4-279.5 ps with 3 columns trimmed; 229 free leaves -22.7/+24.5 -> -9.2/+11.0 ps off with 170 trimmed; 427 nets routed again (51 min)
+build-X,bsi_top,closure,16.4,0.0,-0.3,0,0 (router),4587.0,30156,30b0a94,the trim's extraction read +16.4/-18.8 (90 hold endpoints) before it; 54 hold cells; -0.3 ps left on beam_ready into u_beam_edge/skid_valid_q (RSZ-0064); 108 nets routed again (45 min)
+build-X,bsi_top,final (closure),16.4,0.0,-1.4,0,not run,4587.0,30156,30b0a94,flow's extraction; hold on det_ready and beam_ready into the east edge registers; a sign-off run read hold +5.1 ps there and missed port skew 58.3 ps and two slews (runs/top_signoff.rst)
+build-X,bsi_top,sign-off fixes,16.4,0.0,-1.4,0,0 (router),4587.1,30157,e195bb5,6 threshold swaps on four clock leaves; wire9793 moved 73.9 um to its loads; fixrep_1 on net13291; 4 nets routed again (2 of them clock) in 57 min; its final read hold -4.5 ps on tck (u_tap.state_q[5] into instruction_shift_q[1])
+build-X,bsi_top,threshold swaps,16.4,0.0,-1.5,0,no route,4587.1,30157,e195bb5,3 swaps without routing (u_tap.state_q[5] RVT; clkbuf_eco_3 and clkbuf_2_3__f SLVT); figures from the final stage after it

@@ -84,7 +84,16 @@ chains::
    SCAN SHIFT PASS: 8 chains
 
 The top of the same build was stitched at placement with chains 64 to 66 of 1,646 flops and chain 67
-of 1,645 (6,583 top flops). Its shift has not run, because its layout run had not reached the final
-database when this was written. The top of the signed-off build of commit 78016c3's flow (4 chains
-of 1,645 to 1,646) was shifted with 68 chains passing (``SCAN SHIFT PASS: 68 chains``) on that build's databases.
-That run is recorded only in the message of commit 4a7143b, and its log is not kept.
+of 1,645 (6,583 top flops). On its final database (after the stage of threshold swaps, flow of
+commit e195bb5), ``make scan-shift`` passed both levels, the top with the partition's final
+netlist under all eight instances::
+
+   ok   chain 64: 1646 flops, not inverting
+   ok   chain 65: 1646 flops, not inverting
+   ok   chain 66: 1646 flops, not inverting
+   ok   chain 67: 1645 flops, inverting
+   SCAN SHIFT PASS: 68 chains
+
+The top of the signed-off build of commit 78016c3's flow (4 chains of 1,645 to 1,646) was shifted
+earlier with 68 chains passing on that build's databases. That run is recorded only in the message
+of commit 4a7143b, and its log is not kept.

@@ -17,16 +17,16 @@ bsi_partition,wire_length_um,296991
 bsi_top,bench_dwell_cycles,516
 bsi_top,bench_workload_end_ns,23839
 bsi_top,bench_workload_start_ns,4904
-bsi_top,cell_area_um2,4562.07
+bsi_top,cell_area_um2,4504.65
 bsi_top,core_area_um2,227067
 bsi_top,die_area_um2,227067
 bsi_top,excepted_endpoints,636
 bsi_top,exceptions,12
-bsi_top,hold_slack_ns,0.007992
+bsi_top,hold_slack_ns,0.00456
 bsi_top,max_delays_ns,0.94118
 bsi_top,period_ns,0.94118
-bsi_top,power_mw,89.4896
-bsi_top,setup_slack_ns,0.016258
-bsi_top,synth_cells,19383
+bsi_top,power_mw,91.7696
+bsi_top,setup_slack_ns,0.008586
+bsi_top,synth_cells,19544
 bsi_top,timed_endpoints,30418
-bsi_top,wire_length_um,487150
+bsi_top,wire_length_um,477150

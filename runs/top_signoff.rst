@@ -1,6 +1,161 @@
 Top sign-off
 ============
 
+Build of the repaired RTL, flow of commit 30b0a94 with the stages of commit e195bb5 (SIGNOFF PASS)
+--------------------------------------------------------------------------------------------------
+
+The repaired RTL (pass queue of 16, commit 37b8550; intake's BIST start, commit 84347d2) was built
+from synthesis by the flow of commit 30b0a94 (``runs/runs.csv``, build-X rows): placement, clock
+tree, routing, the ECO stage, the stage of last fixes, the clock trim and the closure stage. The
+partition of the same build is signed off (``runs/partition_signoff.rst``).
+
+The closure stage read hold -18.8 ps at FF on the trim's extraction (90 endpoints), put in 54 hold
+cells, and left -0.3 ps on ``beam_ready`` into ``u_beam_edge/skid_valid_q``, where its repair
+reported that it could not meet the margin. It routed 108 nets again with 0 violations in 45
+minutes. The final stage then read setup +16.4 ps and hold -1.4 ps at FF on the flow's extraction,
+on two input-port paths (``det_ready`` into ``u_det_edge/out_data[44]`` and ``beam_ready`` into
+``u_beam_edge/skid_valid_q``).
+
+First sign-off run on that final database (``signoff run signoff/bsi_top.toml -j 12 --record``,
+stopped during drc once the other checks had reported):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  size         2 of 2 items passed, 45 s
+   PASS  design       14 of 14 items passed, 52 s
+   PASS  equiv        6 of 6 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 64 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  placement    4 of 4 items passed, 164 s
+   PASS  crossings    7 of 7 items passed, 287 s
+   PASS  gatesim      24 of 24 items passed, 494 s
+   FAIL  electrical   11 of 13 items passed, 671 s
+     fail slew/func/SS: 1 pins over; worst place8369/A 0.3538 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 671 s
+   PASS  slack        36 of 36 items passed, 674 s
+   PASS  corners      11 of 11 items passed, 674 s
+   PASS  power        4 of 4 items passed, 745 s
+   PASS  grid         7 of 7 items passed, 769 s
+   PASS  mutants      2 of 2 items passed, 885 s
+   PASS  exceptions   3 of 3 items passed, 976 s
+   PASS  constrained  19 of 19 items passed, 976 s
+   FAIL  clocks       12 of 16 items passed, 976 s
+     fail port_skew/func/SS/clk: 0.05834 ns (at most 0.047059), u_beam_edge/out_data[14]$_SDFFE_PN0P_/CLK at 0.604, mean 0.5457; 30 of 362 port registers over
+     fail slew/func/TT: 84.928 ps (at most 60), u_tap.data_shift_q[38]$_DFFE_PN0P_/CLK; 17 of 6677 pins over
+     fail port_skew/func/TT/clk: 0.050533 ns (at most 0.047059), u_beam_edge/out_data[14]$_SDFFE_PN0P_/CLK at 0.4688, mean 0.4183; 7 of 362 port registers over
+   PASS  sdc          21 of 21 items passed, 978 s
+   PASS  macros       7 of 7 items passed, 986 s
+   PASS  lvs          7 of 7 items passed, 1281 s
+   PASS  ir           2 of 2 items passed, 1479 s
+   PASS  routing      6 of 6 items passed, 1689 s
+   PASS  rtl          6 of 6 items passed, 1964 s
+
+drc was running when the run was stopped, once the checks above had reported; the shift mode's
+fail lines repeat the functional ones and are left out here. A run limited to ``--only slack`` on
+the same database gave setup +16.4 ps and hold +5.1 ps at FF, where the flow's extraction read
+-1.4 ps. Three figures missed:
+
+- Port skew 58.3 ps at SS (limit 47.1 ps), 30 of 362 port registers over, and 50.5 ps at TT (7
+  over). Every register over the limit is an output register of ``u_beam_edge``, on four clock
+  leaves (``clkbuf_leaf_25``, ``_26``, ``_24`` and ``_18`` of ``clknet_clktrunk_spine_3``) that
+  the clock trim had delayed by about 37 ps each, toward the spine registers that share them.
+- Clock slew 84.9 ps at TT (limit 60 ps) at 17 of the TAP's ``data_shift_q`` registers on
+  ``tck``: their buffer ``wire9793`` stood 74 um from them.
+- Transition 353.8 ps at SS (limit 320 ps) at ``place8369/A``, 134 um from its BUFx2 driver on a
+  detection output of partition 7.
+
+The new stage of sign-off fixes (``flow/eco_fix.tcl``, section "Sign-off fixes" of
+``flow/settings/bsi_top.tcl``) makes one edit for each, by name, on the closed database. Each was
+first tried on the final database in a scratch session with sign-off's SPEF, where the threshold
+swaps keep every wire: the SLVT cells of the same size on the four leaves' trim and leaf buffers
+brought the latest port register from 54.6 to 41.3 ps above the mean of all registers (in that
+session's terms, which read 3.7 ps less than sign-off's), with setup and hold unchanged; cells one
+size larger also moved them 30 ps, which took ``u_beam_edge/out_data[22]``'s setup to +7.1 ps, and
+were not taken. ``wire9793`` moves to the centre of its loads and a BUFx4 goes halfway along the
+long net.
+
+The stage routed 4 nets again (2 of them on ``tck``) with 0 violations; its detailed route took
+57 minutes, since the router's iterations cover the whole die. The final stage after it read hold
+-4.5 ps at FF on ``tck``, from ``u_tap.state_q[5]`` to ``u_tap.instruction_shift_q[1]`` and
+``[3]``: the moved ``wire9793`` lengthened the net of ``load_slew9794``, which also drives the TAP's
+leaf ``clkbuf_eco_3``. A sign-off run limited to slack, clocks and electrical on that database (own
+``--out``) passed electrical and the clock slew, and failed slack on the same two ``tck``
+endpoints (-4.5 ps) and port skew by 0.4 ps (47.5 ps, ``u_beam_edge/out_data[14]``): the swaps had
+moved that register 11.8 ps in sign-off's terms, where the scratch session had predicted 13.5 ps,
+and the mean of all registers came 0.9 ps earlier with it.
+
+A stage of threshold swaps (``flow/eco_vt.tcl``, section "Threshold swaps"), which routes nothing,
+follows it: the launching TAP register takes the RVT cell and ``clkbuf_eco_3`` the SLVT cell (TAP
+hold +7.6 ps in a session with the final stage's parasitics), and the branch buffer above the four
+east leaves, ``clkbuf_2_3__f_clknet_clktrunk_spine_3``, the SLVT cell (about 5 ps more on the port
+registers, and about 5 ps less setup on ``beam_ready`` into ``u_beam_edge``'s output registers, in
+a session with the limited run's parasitics). The final stage then read setup +16.4 ps and hold
+-1.5 ps at FF on the flow's extraction (the two input-port paths above). ``make handoff-views
+THREADS=8`` wrote ``views/`` from it, ``make scan-shift`` passed all 68 chains, and the full run
+``signoff run signoff/bsi_top.toml -j 12 --record --out build/signoff/bsi_top`` (checkout of the
+flow of commit e195bb5) gave:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 1 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  design       14 of 14 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 66 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  placement    4 of 4 items passed, 294 s
+   PASS  gatesim      24 of 24 items passed, 410 s
+   PASS  grid         7 of 7 items passed, 693 s
+   PASS  macros       7 of 7 items passed, 730 s
+   PASS  power        4 of 4 items passed, 835 s
+   PASS  crossings    7 of 7 items passed, 851 s
+   PASS  parasitics   3 of 3 items passed, 883 s
+   PASS  electrical   13 of 13 items passed, 883 s
+   PASS  slack        36 of 36 items passed, 886 s
+   PASS  corners      11 of 11 items passed, 889 s
+   PASS  mutants      2 of 2 items passed, 906 s
+   PASS  exceptions   3 of 3 items passed, 1234 s
+   PASS  clocks       16 of 16 items passed, 1235 s
+   PASS  constrained  19 of 19 items passed, 1235 s
+   PASS  sdc          21 of 21 items passed, 1235 s
+   PASS  lvs          7 of 7 items passed, 1273 s
+   PASS  ir           2 of 2 items passed, 1287 s
+   PASS  routing      6 of 6 items passed, 1675 s
+   PASS  rtl          6 of 6 items passed, 1928 s
+   PASS  drc          3 of 3 items passed, 4224 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsi_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+Its figures (``runs/signoff.csv`` is this run's):
+
+- setup +8.6 ps at SS (``beam_ready`` into ``u_beam_edge/out_data[23]``), +144.0 ps at TT,
+  +204.7 ps at FF; hold +19.6 ps at SS, +12.7 ps at TT and +4.6 ps at FF (``det_ready`` into
+  ``u_det_edge/out_data[44]``); shift mode setup +644.9 ps at SS and hold +4.6 ps at FF;
+- clock slew 51.0 ps at TT on ``g_port[3].u_port.in_ctrl_q`` (limit 60 ps); port skew 43.3 ps at
+  SS (``u_beam_edge/skid_valid_q``, limit 47.1 ps), 41.5 ps at TT and 39.9 ps at FF; mean clock
+  arrival 544.5 ps at SS, 417.3 ps at TT and 345.5 ps at FF, ``tck`` 139.5 ps at SS;
+- electrical: no pin over its transition or load limit;
+- IR drop 0.871% (VSS) and 0.829% (VDD), power 91.77 mW at TT, 77.83 mW of it in the eight
+  partitions: estimates, since the bank power rests on the macro power figure;
+- 19,544 synthesized cells, 18,126 counted by the size check; coverage 99.66% of lines and 98.46%
+  of branches, mutants 96.7% (control 100%), survivor 13 as listed; throughput 516 cycles a dwell;
+- drc on 468 of the die's 2,340 windows, 0 violations; die 227,067 um² against the goal of 228,000.
+
+``drc`` with another ``--seed`` and the release run were not run on this build.
+
+
 Build of the closure stage's flow, commit 78016c3 (SIGNOFF PASS)
 -----------------------------------------------------------------
 
