@@ -7,9 +7,9 @@ through M5 straps and rails, and into the eight partitions through their M7 stra
 has one grid of its own that is the same in all eight instances, at R0 in the south row and at R180
 in the north row. The widths and pitches below are set in ``flow/settings/bsi_top.tcl`` and
 ``flow/settings/bsi_partition.tcl`` and drawn by ``flow/pdn_top.tcl`` and ``flow/pdn_partition.tcl``.
-Every figure was read back from a database: the signed-off partition
-(``build/bsi_partition/6_final.odb``), the top of its first full sign-off run (built at commit
-89fb798, ``runs/top_signoff.rst``) and the power grid stage of the top that is being rebuilt now.
+Every figure was read back from the final databases of the build that the flow of commit 30b0a94
+(with the top's two last stages from commit e195bb5) made (``build/bsi_partition/6_final.odb`` and ``build/bsi_top/6_final.odb``), whose views are in
+``views/``.
 
 Bumps
 -----
@@ -128,8 +128,8 @@ height of an M8 strap leaves M6 landings taller than the 0.64 um that M6 allows 
 than 0.045 um, which is what the top's first full sign-off run found (768 M6 width and 59,893 V6
 spacing markers). The settings ``m5_m8_cut_pitch`` (0.078 um) and ``m5_m8_max_rows`` (6) in
 ``flow/settings/bsi_top.tcl`` now give a column of six cuts with 0.444 um landings, as read from the
-power grid stage of the rebuild. Sign-off's drc passes on the top built with this stack (trunk build of commit 3b8d9f9, and the
-signed-off build of commit 988a09e).
+power grid stage of the rebuild. Sign-off's drc passes on the top built with this stack, on the build of the
+views among others (``runs/top_signoff.rst``).
 
 IR drop
 -------
@@ -147,8 +147,7 @@ figure: the bank's typical-only Liberty view, gated by access, plus 0.14 mW for 
 pin strap as an ideal source over its whole length, so the drop along an M7 strap between two joins
 to M8 (at most 10 um apart) is not in the partition's figure.
 
-The rows below give each figure with the run that made it. The top's rows come from the
-signed-off build of commit 988a09e.
+The rows below give each figure with the run that made it, all on the build of the views.
 
 .. list-table:: IR drop at the workload's power, typical corner, 0.7 V (estimates)
    :header-rows: 1
@@ -160,27 +159,27 @@ signed-off build of commit 988a09e.
      - Run
    * - VDD
      - Partition drop
-     - 0.42% (2.91 mV)
+     - 0.368% (2.58 mV)
      - 0.6%
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - VSS
      - Partition drop
-     - 0.53% (3.68 mV)
+     - 0.438% (3.07 mV)
      - 0.6%
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Worse rail
      - Top drop
-     - 1.064% (7.45 mV) on VSS; VDD 0.781% (5.47 mV)
+     - 0.871% (6.10 mV) on VSS; VDD 0.829% (5.80 mV)
      - 1.8%
-     - Top sign-off on the build of commit 988a09e (``runs/top_signoff.rst``), workload power
-       87.44 mW for the whole block with each partition at its own 9.445 mW
+     - Top sign-off (``runs/top_signoff.rst``), workload power 91.77 mW for the whole block with
+       each partition at its own 9.729 mW
    * - Worse rail
      - Sum of both levels
-     - 1.590% (11.13 mV), 1.988% at 1.25 times the workload's power
+     - 1.309% (9.16 mV), 1.636% at 1.25 times the workload's power
      - 2.4% (3% at 1.25 times)
      - ``make check-ir`` on both sign-off folders (``runs/own_checks.rst``)
 
-At 1.25 times the workload's power the partition's drops become 0.52% on VDD and 0.66% on VSS,
+At 1.25 times the workload's power the partition's drops become 0.46% on VDD and 0.55% on VSS,
 against 3% for the sum. These two figures are scaled from the partition's sign-off run, not solved.
 
 The partition's figures were solved with the activity of ``u_partition_0`` in the top's workload
@@ -199,16 +198,14 @@ Workload power
      - Power
      - Run
    * - Partition (``u_partition_0``)
-     - 9.44 mW, of which banks 3.50 mW, clock 2.07 mW and leakage 1.08 mW
+     - 9.73 mW, of which banks 3.50 mW, clock 2.16 mW and leakage 1.08 mW
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Top with its eight partitions
-     - Not yet measured
-     - Top sign-off. The first full run (``runs/top_signoff.rst``) gave no figure, because its
-       workload failed on that final netlist
+     - 91.77 mW, of which 77.83 mW in the partitions (each at the 9.729 mW of its own run) and
+       4.59 mW in the top's clock network
+     - Top sign-off (``runs/top_signoff.rst``)
    * - Top's own cells
-     - Not yet measured
-     - Same as the row above
+     - 13.94 mW (the block less its partitions)
+     - Same
 
-Eight partitions at the figure of ``u_partition_0`` would draw 75.6 mW, or about 108 mA at 0.7 V
-and 2.4 mA for each of the 45 VDD bumps, before the top's own cells are added. This is derived from
-the partition's run and is not a measurement of the top.
+At 91.77 mW the block draws about 131 mA at 0.7 V, or 2.9 mA for each of its 45 VDD bumps.

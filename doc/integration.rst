@@ -6,9 +6,10 @@ The chip holds two instances of ``bsi_top``, one for each antenna panel. Each is
 and its own test port. The functional ports of the two instances are independent, and what the
 instances may share is described at the end.
 
-Both levels are signed off. The figures here come from the top that the flow of commit 988a09e
-built, whose sign-off run passes (``runs/top_signoff.rst``), and from the signed-off partition
-(``runs/partition_signoff.rst``). Each table names the run that its figures come from.
+The figures here come from the build that the flow of commit 30b0a94 made, whose views are in
+``views/``: the top's sign-off run (``runs/top_signoff.rst``), the partition's
+(``runs/partition_signoff.rst``) and the project's own checks on the same databases
+(``runs/own_checks.rst``). Each table names the run that its figures come from.
 
 Outline and orientation
 -----------------------
@@ -34,7 +35,7 @@ on M5 on the south edge. The north edge has no pins. Positions are pin centres a
 bits of a bus follow their index upward in y or eastward in x.
 
 .. list-table:: Pin positions (floorplan of the top; ``views/bsi_top.lef`` gives every pin's shape
-   in the final database of the build of commit 988a09e)
+   in the final database of that build)
    :header-rows: 1
 
    * - Edge, layer
@@ -81,7 +82,7 @@ bring the chip's registers on these ports to the same arrival. The block's const
 of setup and 8 ps of hold uncertainty on ``clk`` and ``tck``, which must cover the chip's jitter and
 any error in that balance.
 
-.. list-table:: Clock arrival in the signed-off top, build of commit 988a09e (ps)
+.. list-table:: Clock arrival in the top, build of commit 30b0a94's flow with the stages of commit e195bb5 (ps)
    :header-rows: 1
 
    * - Figure
@@ -89,37 +90,37 @@ any error in that balance.
      - TT
      - FF
      - Run
-   * - ``clk`` insertion delay, mean arrival at the top's port registers
-     - 521.4
-     - 402.1
-     - 335.0
-     - Top sign-off run (``clock_arrival_clk``), ``runs/top_signoff.rst``
-   * - ``clk`` latency range of the top's 5,917 registers
-     - 468.9 to 593.3
-     - Not measured
-     - 294.4 to 406.0
-     - ``make check-clocks-top`` on the same build, ``runs/own_checks.rst``
-   * - ``clk`` arrival at the eight partition pins
-     - 249.1 to 272.5
-     - Not measured
-     - 171.3 to 192.0
+   * - ``clk`` insertion delay, mean arrival at the top's 6,583 registers
+     - 544.5
+     - 417.3
+     - 345.5
+     - Top sign-off run, ``runs/top_signoff.rst``
+   * - ``clk`` latency range of the top's registers
+     - 510.1 to 599.7
+     - 391.0 to 466.9
+     - 324.1 to 390.4
      - Same
+   * - ``clk`` arrival at the eight partition pins
+     - 271.9 to 316.5
+     - Not measured
+     - 187.3 to 216.4
+     - ``make check-clocks-top`` on the same build, ``runs/own_checks.rst``
    * - Mean ``clk`` latency inside a partition, added to its pin arrival
-     - 290.8
-     - 213.3
-     - 170.4
+     - 290.3
+     - 213.7
+     - 171.5
      - Partition sign-off, ``runs/partition_signoff.rst``
-   * - ``tck`` insertion delay, mean arrival at the TAP's port registers
-     - 124.5
-     - 96.6
-     - 82.5
-     - Top sign-off run (``clock_arrival_tck``)
+   * - ``tck`` insertion delay, mean arrival at the TAP's 94 registers
+     - 139.5
+     - 110.3
+     - 95.5
+     - Top sign-off run
 
-At sign-off the port skew of ``clk`` is 17.0 ps at SS (limit 47.1 ps) and the clock slew 54.9 ps at
+At sign-off the port skew of ``clk`` is 43.3 ps at SS (limit 47.1 ps) and the clock slew 51.0 ps at
 TT (limit 60 ps). The Liberty models in ``views/`` carry the insertion at the clock pin for each
-corner. The spine registers that face a partition lie -24.6 to +58.0 ps from that partition's pin
-plus its insertion at SS, against the 25 ps of the timing chapter, which is among the open items
-below.
+corner. The spine registers that face a partition lie -53.8 to +15.5 ps from that partition's pin
+plus its insertion at SS, against the 25 ps of the timing chapter, and the partition pins spread
+over 44.5 ps, against the plan's 10 ps; both are among the open items below.
 
 Port budgets
 ------------
@@ -170,9 +171,12 @@ the timing chapter (``doc/timing.rst``).
      - Synchronized inside
 
 ``tdo`` changes on the falling edge of ``tck`` and is meant to be sampled on the next rising edge.
-The signed-off build meets its own side of these budgets at every corner: at SS every setup path,
-those from the input ports included, has at least +20.5 ps, and the output ports +87.2 ps
-(``beam_id[1]``), at sign-off.
+The build of the views meets its own side of these budgets at every corner at sign-off: at SS every
+setup path, those from the input ports included, has at least +8.6 ps (``beam_ready`` into
+``u_beam_edge/out_data[23]``), and the output ports +52.5 ps (``beam_id[0]``). Sign-off counts the
+budgets from the register nearest the mean of the top's own registers. Counted from the mean of
+every register of the hierarchy, as the flat timing check does, the same input paths miss by up to
+9.5 ps (open items below).
 
 Resets
 ------
@@ -213,17 +217,17 @@ chip's own supply network is not part of it.
      - Value
      - Run
    * - Power of one partition
-     - 9.44 mW
+     - 9.73 mW
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Power of the block
-     - 87.44 mW
-     - Top sign-off on the build of commit 988a09e (``runs/top_signoff.rst``)
+     - 91.77 mW, of which 77.83 mW in the eight partitions
+     - Top sign-off (``runs/top_signoff.rst``)
    * - IR drop of a partition, VDD and VSS
-     - 0.42%, 0.53%
+     - 0.368%, 0.438%
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - IR drop of the top, VDD and VSS, and of both levels together on the worse rail
-     - 0.781%, 1.064%; 1.590% together (1.988% at 1.25 times the power)
-     - Top sign-off on the same build and ``make check-ir`` (``runs/own_checks.rst``)
+     - 0.829%, 0.871%; 1.309% together (1.636% at 1.25 times the power)
+     - Top sign-off and ``make check-ir`` (``runs/own_checks.rst``)
 
 These figures rest on the bank power figure (3 mW for each bank accessed every cycle, prorated by
 access rate) and the bank's typical-only model, so they are estimates.
@@ -264,16 +268,15 @@ in BYPASS, and its share of a data scan is then one bit.
 
 ``scan_en`` and ``test_mode`` can be one chip signal each. The chains can run side by side, with
 136 scan inputs and outputs, or be joined end to end, with ``scan_out[k]`` of the first instance
-driving ``scan_in[k]`` of the second. Joined, there are 68 chains of at most 2 × 1,426 = 2,852 flops
-(28.5 us a load at 100 MHz), and a joined chain inverts when exactly one of its halves does.
+driving ``scan_in[k]`` of the second. Joined, there are 68 chains of at most 2 × 1,646 = 3,292 flops
+(32.9 us a load at 100 MHz), and a joined chain inverts when exactly one of its halves does.
 
 Open items
 ----------
 
-Both levels are signed off: the partition at its own sign-off and release runs, and the top at the
-sign-off run of the build of commit 988a09e (``runs/top_signoff.rst``). The items below are the
-project's own checks that still miss on that build. ``signoff/pending`` and the README keep the
-current list.
+Both levels are signed off on the build of the views: the partition at its own sign-off and
+release runs, and the top at its sign-off run (``runs/top_signoff.rst``). The items below are the project's own checks that miss on the build of the views.
+``signoff/pending`` and the README keep the current list.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +285,14 @@ current list.
      - Figure
      - Run
    * - Flat timing across the hierarchy at SS
-     - Setup -19.2 ps on three partition inputs that the views time at +26 to +56 ps
-       (``in_valid`` of partition 4, ``rst_n`` of partitions 7 and 0), because the partitions'
-       input hold cells slow down under the top's slow edges; FF passes
+     - Setup -9.5 ps (15 endpoints, -96.2 ps in all) from ``beam_ready`` into ``u_beam_edge``'s
+       output registers. In the flat netlist the top's SDC counts the input budget from the
+       register nearest the mean of every register of the hierarchy, a partition register at
+       598.8 ps, where sign-off counts it from the top's own registers (544.5 ps) and reads
+       +8.6 ps. Hold, the partitions' boundary pins and FF pass
      - ``make flat-timing``, ``runs/own_checks.rst``
    * - Clock balance between the partitions and the spine registers that face them
-     - Spine registers -24.6 to +58.0 ps from their partition at SS (limit 25 ps), all of them and
-       the partitions spread over 90.4 ps (limit 25 ps)
+     - Partition pins 271.9 to 316.5 ps at SS (44.5 ps apart), spine registers -53.8 to +15.5 ps
+       from their partition (limit 25 ps), all of them and the partitions spread over 77.8 ps
+       (limit 25 ps); 58.8 ps at FF
      - ``make check-clocks-top``, ``runs/own_checks.rst``

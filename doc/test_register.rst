@@ -210,37 +210,40 @@ never disturbs traffic.
 Scan
 ----
 
-Every flop on ``clk`` is a scan flop (``SDFH``), 9,336 in each partition and 5,701 in the top's own
-logic. The 94 flops on ``tck`` stay off the chains, so the TAP can be used to set up a scan test. The chains run in parallel, and the longest sets the
-length of a load.
+Every flop on ``clk`` is a scan flop (``SDFH``), 9,467 in each partition and 6,583 in the top's own
+logic. The 94 flops on ``tck`` stay off the chains, so the TAP can be used to set up a scan test. The
+chains run in parallel, and the longest sets the length of a load.
 
-.. list-table:: Chains of the top built at commit 89fb798 for its first full sign-off run
+.. list-table:: Chains of the build whose views are in ``views/``
    :header-rows: 1
 
    * - Chains
      - Ports
      - Flops
      - Parity
-   * - 8p + c, for c = 0 to 7 of partition p = 0 to 7 (chains 0 to 63)
+   * - 8p + c, for c = 0 to 2 of partition p = 0 to 7
      - ``scan_in[8p+c]`` to ``scan_out[8p+c]``
-     - 1,167 each
-     - Inverting
-   * - 64
-     - ``scan_in[64]`` to ``scan_out[64]``
-     - 1,426
+     - 1,184 each
      - Not inverting
-   * - 65, 66, 67
-     - ``scan_in[65:67]`` to ``scan_out[65:67]``
-     - 1,425 each
+   * - 8p + c, for c = 3 to 7 of partition p = 0 to 7
+     - ``scan_in[8p+c]`` to ``scan_out[8p+c]``
+     - 1,183 each
+     - Inverting
+   * - 64, 65, 66
+     - ``scan_in[64:66]`` to ``scan_out[64:66]``
+     - 1,646 each
+     - Not inverting
+   * - 67
+     - ``scan_in[67]`` to ``scan_out[67]``
+     - 1,645
      - Inverting
 
 ASAP7's scan flop has only a ``QN`` output, so each flop on a chain inverts. A chain with an odd
 number of flops delivers the complement of the bit shifted in, and one with an even number delivers
-it as shifted. The partition's chains come from its signed-off build
-(``build/bsi_partition/scan_chains.txt``) and are the same in every instance. The top's four chains
-are stitched by location after placement, so their lengths can change with each build of the top.
-The placement stage of today's rebuild stitched the same four lengths, and the final figures of
-that build will replace the row for chains 64 to 67 once it is routed.
+it as shifted. The lengths and parities come from the chain files of that build
+(``build/bsi_partition/scan_chains.txt`` and ``build/bsi_top/scan_chains.txt``, written when the
+chains are stitched after placement). The partition's chains are the same in every instance. The
+top's four chains are stitched by location, so their lengths can change with each build of the top.
 
 .. list-table:: Scan pins in each step
    :header-rows: 1
@@ -272,8 +275,8 @@ that build will replace the row for chains 64 to 67 once it is routed.
 
 ``scan_en`` is the test enable of every clock gate (banks, CFAR engine, halo registers, BIST engine
 and merger), so every flop shifts. ``test_mode`` deselects every bank, so scan patterns never write
-a bank and the banks are tested by the BIST alone. A load of the longest chain takes 1,426 cycles,
-14.3 us at 100 MHz. Sign-off times shift at 10 ns with ``scan_en`` and ``test_mode`` held at 1, and
+a bank and the banks are tested by the BIST alone. A load of the longest chain takes 1,646 cycles,
+16.5 us at 100 MHz. Sign-off times shift at 10 ns with ``scan_en`` and ``test_mode`` held at 1, and
 the scan ports with 3 ns outside the block, driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
 No mode is signed off for capture at the functional period with ``test_mode`` at 1, so capture
 pulses are given at the shift period. The reset synchronizer is on the chains too, so after a scan
@@ -282,11 +285,11 @@ functional use. In functional operation ``scan_out`` toggles with the last flop 
 carries nothing of use.
 
 The chain lengths and parities were checked by the shift simulation
-``scripts/scan_shift/run_shift.py`` on the routed top of the build above, with the signed-off
-partition's netlist under all eight instances. It pushed random bits through all 68 chains with
-``scan_en`` and ``test_mode`` at 1 and ended with ``SCAN SHIFT PASS: 68 chains``, each chain at the
-length and parity of the table. ``runs/scan.rst`` records the earlier shifts of the placed top and
-of the routed partition.
+``scripts/scan_shift/run_shift.py`` (``make scan-shift``) on the final databases of both levels of
+that build, the top with the partition's netlist under all eight instances. It pushed random bits
+through every chain with ``scan_en`` and ``test_mode`` at 1 and ended with ``SCAN SHIFT PASS: 8
+chains`` for the partition and ``SCAN SHIFT PASS: 68 chains`` for the top, each chain at the
+length and parity of the table (``runs/scan.rst``).
 
 .. list-table:: Shift timing at 10 ns (sign-off, estimates where they rest on the bank model)
    :header-rows: 1
@@ -295,14 +298,14 @@ of the routed partition.
      - Value
      - Run
    * - Partition setup, SS
-     - +5,726.8 ps
+     - +5,717.5 ps
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Partition hold, FF
-     - +4.4 ps
+     - +2.7 ps
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Top setup, SS
-     - +606.6 ps
-     - Top's first full sign-off run, ``runs/top_signoff.rst``
+     - +644.9 ps
+     - Top sign-off, ``runs/top_signoff.rst``
    * - Top hold, FF
-     - −13.8 ps inside the scheduler, the same miss as in functional mode
-     - Top's first full sign-off run, ``runs/top_signoff.rst``
+     - +4.6 ps (``det_ready`` into ``u_det_edge``, the same path as in functional mode)
+     - Top sign-off, ``runs/top_signoff.rst``

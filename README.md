@@ -7,46 +7,40 @@ Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
 own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS.
 
-**The current commit is not signed off.** Two RTL repairs came after the last signed-off build:
+Both levels are signed off on the current RTL and flow. Two RTL repairs came after release 1.0:
 the partition's pass queue holds 16 entries (commit 37b8550), and under a BIST hold the intake takes
 packets until every issued beam has been taken (commit 84347d2). Bench phases that fail on the RTL
-before them and pass after are in `runs/rtl_repairs.rst`. Their new layout run of both levels, from
-synthesis on the unchanged flow:
-- `bsi_partition` is rebuilt to GDS and views and gives **SIGNOFF PASS** with 28 checks
-  (`--record`, setup +8.7 ps at SS, hold +2.7 ps at FF) and with 29 under `--release`, drc
-  passes on a second draw of windows, and its shift simulation passes
-  (`runs/partition_signoff.rst`, `runs/scan.rst`);
-- `bsi_top` had passed detailed routing (0 violations), the ECO stage (setup +15.4 ps, hold
-  +10.0 ps in its own report), the stage of last fixes (+16.2 / +4.6 ps) and the clock trim
-  (partition pins 275.4 to 279.5 ps in the trim's own figures) when this was written, and its
-  closure stage was running (`runs/runs.csv`, build-X rows). Its final database is not built, so
-  its sign-off, own checks and shift simulation have not run on the repaired RTL, and `views/` and
-  the hand-off documents are not rebuilt from it.
+before them and pass after are in `runs/rtl_repairs.rst`. Their layout run of both levels was made
+from synthesis by the flow of commit 30b0a94, with the top's two last stages (sign-off fixes and
+threshold swaps on the routed database) from commit e195bb5:
+- `bsi_partition` gives **SIGNOFF PASS** with 28 checks (`--record`, setup +8.7 ps at SS, hold
+  +2.7 ps at FF) and with 29 under `--release`, drc passes on a second draw of windows, and its
+  shift simulation passes (`runs/partition_signoff.rst`, `runs/scan.rst`);
+- `bsi_top` gives **SIGNOFF PASS** with 30 checks (`--record`, setup +8.6 ps at SS, hold +4.6 ps
+  at FF, `runs/top_signoff.rst`), and its shift simulation passes on all 68 chains. Its first sign-off
+  run, on the database of the closure stage, missed port skew (58.3 ps against 47.1 ps) and two
+  slew limits; the two new stages answer them by name, each with its reason in
+  `flow/settings/bsi_top.tcl`.
 
-The last signed-off top is the build of commit 78016c3's flow on the RTL before the repairs: SIGNOFF
-PASS at both levels (partition 28 checks, top 30, both with `--record`; setup +16.3 ps at SS and
-hold +8.0 ps at FF at the top), and `views/` and the top's rows of `runs/signoff.csv` are that
-build's. Four of the project's own checks passed on it, flat timing at SS and FF among them; the
-clock balance between the partitions and the spine registers failed (49.3 ps against 25 ps,
-`signoff/pending`). That build continued the staged build of commit 7167662 through the clock trim,
-the closure stage, fill, GDS and views (`runs/top_signoff.rst`).
+`views/` and the top's rows of `runs/signoff.csv` are this build's. Of the project's own checks on
+it, SLVT, utilization, the IR sum (1.309%, an estimate) and flat timing at FF pass; flat timing
+at SS (-9.5 ps on `beam_ready` into `u_beam_edge`, counted from the mean of the whole hierarchy's
+registers) and the clock balance (77.8 ps against 25 ps) fail (`signoff/pending`, `runs/own_checks.rst`).
 
 Release 1.0 is cut from commit 988a09e's flow, whose build was signed off at both levels and passed
 `signoff run --release`; `make -j2 signoff` from a clean clone of commit fd3c4a3 rebuilt it
 byte-identical (SHA-256 in the manifest of that time, `runs/top_signoff.rst`). The current flow
 differs from it by the kept port registers (commit ea2ca19), the clock trees of the ECO, the clock
-trim and the closure stage, and the current RTL by the two repairs above. No release run has been
-made on a later build.
+trim, the closure stage and the two stages after it, and the current RTL by the two repairs above.
+No release run and no drc on a second draw have been made on the top of a later build.
 
 ## Targets and results
 
-Every top figure below comes from the signed-off build of commit 78016c3's flow, on the RTL before
-the repairs: its sign-off run with `--record` (`runs/top_signoff.rst`) and the project's own checks
-on the same build (`runs/own_checks.rst`). The summed IR drop uses that build's partition. Every
-partition figure comes from the new build of the repaired RTL and its sign-off run with `--record`
-on the checkout of commit f4673cc (`runs/partition_signoff.rst`). The bench rows hold for the current
-RTL at both levels. Figures that rest on the typical-only bank model or on the bank power figure are
-estimates.
+Every figure below comes from the build whose views are in `views/`: the repaired RTL through the
+flow of commit 30b0a94 and the top's two last stages of commit e195bb5, with the sign-off runs of
+both levels with `--record` (`runs/top_signoff.rst`, `runs/partition_signoff.rst`) and the
+project's own checks on the same databases (`runs/own_checks.rst`). Figures that rest on the
+typical-only bank model or on the bank power figure are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -55,34 +49,34 @@ estimates.
 | Coverage | 90% lines and branches | top 99.66% lines, 98.46% branches (also on the current RTL in CI); partition 100%, 100% | top and partition sign-off runs, `.ci/run` (`runs/rtl_repairs.rst`) |
 | Mutants | 85% all, 70% control | top 96.7%, 100%; on a second draw (`--seed 2`, current RTL) 90.0%, 100%; partition passes; survivors in `runs/mutants_survivors.txt` | top and partition sign-off runs, `--only mutants --seed 2` |
 | Partition cells | 25,000 estimate, 50,000 ceiling | 39,130 synthesized, 45,421 logic cells in the final database (CFAR_LANES 2, `runs/lanes.rst`) | partition sign-off run, `make check-slvt` |
-| Top cells | 13,000 estimate, 26,000 ceiling | 19,383 synthesized; 17,983 counted by the size check (buffers and ties aside, partitions not counted) | top sign-off run |
+| Top cells | 13,000 estimate, 26,000 ceiling | 19,544 synthesized; 18,126 counted by the size check (buffers and ties aside, partitions not counted) | top sign-off run |
 | Partition outline | 2:1 at 56%, die at most 22,600 um² | 211.896 x 106.392 um (22,544 um²), 61.02% | partition sign-off goals, `make check-utilization` |
 | Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,067 um²); goal passes | top sign-off goals |
 | Partition timing | met at sign-off | setup +8.7 ps (SS), hold +2.7 ps (FF) | partition sign-off run |
 | Partition power, IR (estimates) | IR within its share | 9.73 mW, 0.44% | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record`, on the new build of the repaired RTL (checkout of commit f4673cc); `--release` passes with 29 checks (checkout of commit 21ee06b), and drc passes on a second draw (`--seed 2`) | `runs/partition_signoff.rst` |
-| Top timing | met at sign-off | setup +16.3 ps (SS), hold +8.0 ps (FF), every mode and corner | top sign-off run |
-| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 272.4 to 287.6 ps routed (15.2 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/own_checks.rst`) |
-| Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 57.2 ps; 24.1 ps (limit 47.1 ps) | top sign-off run |
-| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 0.903% (VSS), sum with the partition 1.430% (1.787% at 1.25 times); block power 89.49 mW | top sign-off run, `make check-ir` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record` (checkout of commit f4673cc); `--release` passes with 29 checks (checkout of commit 21ee06b), and drc passes on a second draw (`--seed 2`) | `runs/partition_signoff.rst` |
+| Top timing | met at sign-off | setup +8.6 ps (SS), hold +4.6 ps (FF), every mode and corner | top sign-off run |
+| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 271.9 to 316.5 ps routed (44.5 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/own_checks.rst`) |
+| Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 51.0 ps; 43.3 ps (limit 47.1 ps) | top sign-off run |
+| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 0.871% (VSS), sum with the partition 1.309% (1.636% at 1.25 times); block power 91.77 mW | top sign-off run, `make check-ir` |
 | Top DRC | no class beyond a stock block's | passes on the default draw (468 of 2,340 windows); `--seed 2` passed on the build of release 1.0 and was not run on this build | top sign-off run (`runs/top_signoff.rst`) |
-| SLVT share | at most 28% | 0.16% partition, 0.57% top | `make check-slvt` |
-| Scan | 8 chains a partition, 4 at the top, balanced within one | 1,183 to 1,184 in the partition, 1,645 to 1,646 at the top (both builds); shift passes on the new partition (8 chains) and passed on the signed-off top of commit 78016c3's flow (68 chains); not run on the new top | `make scan-shift` (`scripts/scan_shift/run_shift.py`), `runs/scan.rst` |
+| SLVT share | at most 28% | 0.16% partition, 1.17% top | `make check-slvt` |
+| Scan | 8 chains a partition, 4 at the top, balanced within one | 1,183 to 1,184 in the partition, 1,645 to 1,646 at the top; shift passes on both levels (8 and 68 chains) | `make scan-shift` (`scripts/scan_shift/run_shift.py`), `runs/scan.rst` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); no release run on this build (release 1.0: 31 on the build of 988a09e) | `runs/top_signoff.rst` |
-| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **passes**: SS setup +14.9 ps (spine ports +129.5 ps), hold +11.4 ps; FF setup +183.5 ps, hold +3.2 ps; no boundary pin over its limits (the build of release 1.0 read -19.2 ps at SS) | `make flat-timing` (`runs/own_checks.rst`) |
-| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -26.5 to +24.0 ps from their partition at SS, 49.3 ps spread of all (40.1 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
+| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **fails at SS**: setup -9.5 ps on `beam_ready` into `u_beam_edge` (budget counted from the mean of the whole hierarchy's registers; sign-off reads +8.6 ps), spine ports +120.8 ps, hold +12.5 ps; FF setup +189.5 ps, hold +2.5 ps; no boundary pin over its limits | `make flat-timing` (`runs/own_checks.rst`) |
+| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -53.8 to +15.5 ps from their partition at SS, 77.8 ps spread of all (58.8 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
 
 ## Closed and open
 
 Closed: specification and review tables (`doc/`), reference model, RTL of both levels, the
 self-checking bench, spine latency monitor and four-state simulation, SDC for both levels and
 modes, scan insertion and the shift simulation, and the flow to GDS with a scripted ECO stage. The
-partition is signed off on the current RTL and flow. The top was signed off on the current flow with
-the RTL before the two repairs (release runs on the build of release 1.0). The top has a clock trunk designed for it (an
+partition and the top are signed off on the current RTL and flow (release runs on the build of
+release 1.0 for the top). The top has a clock trunk designed for it (an
 H-tree from the south-middle port to the eight partition pins, spine registers in cluster trees
 delayed by the partition's insertion, `doc/plan.rst` and `runs/top_clock.rst`), registered east
-ports, and a routed database and GDS built by the committed flow (its ECO, last fixes, clock trim
-and closure stages run on the routed database). On the top, equivalence, the RTL check, every
+ports, and a routed database and GDS built by the committed flow (its ECO, last fixes, clock trim,
+closure, sign-off fixes and threshold swaps run on the routed database). On the top, equivalence, the RTL check, every
 gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid, port skew, setup,
 hold, slew, drc and LVS pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
 test register description and integration notes are in `doc/`.
@@ -106,26 +100,24 @@ visits close their slots at once and up to 12 passes can wait behind a running o
 upstream that takes a beam only once its dwell has gone otherwise never let the drain finish.
 
 Open, with its figures in `signoff/pending`:
-- The top's new layout run on the repaired RTL is not finished, so the top is not signed off on
-  the current commit, and its own checks, shift simulation, `views/`, the test register
-  description's chain table and the figures of the integration notes and the grid note are not yet
-  from it. The integration notes and the grid note still give the build of commit 988a09e, and
-  the test register description the top chains of the build of commit 89fb798.
-- Clock balance (own check): a spread of all of 49.3 ps at SS (40.1 ps at FF) against 25 ps on
-  the signed-off build of commit 78016c3, with the partition pins 15.2 ps apart and spine
-  registers -26.5 to +24.0 ps from their partition. The clock trim balanced both on the
-  extraction of the route before it (pins within 1.5 ps, leaves -10.0 to +14.0 ps in its log), but
-  the nets that it routed again came out different: a trunk branch net gained 2.5 kOhm in M2 hops
-  and vias and moved its column 22 ps, and another got 100 um of M2 guide from the router's
-  incremental mode although the flow sets M4 to M7 for clock nets (`runs/own_checks.rst`). Two
-  trials did not help and are not committed: holding the trim's route to M4 to M7 (80.0 ps) and
-  a second trim on the new extraction (47.7 ps, pins 33.6 ps apart). Next: trim by sizing in
-  place only, or route the trunk's branch nets by script.
+- Clock balance (own check): a spread of all of 77.8 ps at SS (58.8 ps at FF) against 25 ps, with
+  the partition pins 44.5 ps apart and spine registers -53.8 to +15.5 ps from their partition. The
+  clock trim balances pins and leaves on the extraction of the route before it (pins 275.4 to
+  279.5 ps in its own report), but the nets that it routes again come out with other wires, as on
+  the builds before (`runs/own_checks.rst`, `runs/top_signoff.rst`). Next: trim by sizing in place
+  only, or route the trunk's branch nets by script.
+- Flat timing at SS (own check): -9.5 ps on `beam_ready` into `u_beam_edge`'s output registers. In
+  the flat netlist the SDC counts the input budget from the register nearest the mean of every
+  register of the hierarchy (598.8 ps), where sign-off counts it from the top's own registers
+  (544.5 ps, +8.6 ps on the same paths). The stages after the closure moved these registers
+  earlier to meet the port skew, which took about 9 ps from these paths (-0.1 ps before them).
+- The flow's own extraction reads hold -1.5 ps at FF on `det_ready` and `beam_ready` into the east
+  edge registers, where sign-off reads +4.6 ps; the closure's hold repair left them (RSZ-0064).
 - The top's `drc` with another `--seed` and its release run were not run on a later build than
   release 1.0's; the new partition passed both (`runs/partition_signoff.rst`). The run of both
-  levels above is a rebuild from synthesis by `make` on a machine with no earlier
-  build, but it was started stage by stage (`make bsi_partition-gds bsi_partition-views`, then
-  `make bsi_top-gds`), not as one `make signoff`.
+  levels above is a rebuild from synthesis by `make`, but it was started stage by stage (`make
+  bsi_partition-gds bsi_partition-views`, then `make bsi_top-gds`, resumed from its saved
+  stages), not as one `make signoff`.
 - Review case T6 (stream_valid into the intake buffer's write enables) no longer fails at sign-off;
   the RTL change it names was not made.
 
@@ -144,8 +136,9 @@ the three are the same extraction). `make handoff-views` copies the LEF, Liberty
 netlist have the same pins and that two copies link, and `make check-handoff-bad` shows it failing
 on a LEF without `tdo`. The integration notes, the grid note and the test register description are
 `doc/integration.rst`, `doc/grid.rst` and `doc/test_register.rst`. The committed views were
-written from the signed-off build of commit 78016c3's flow by `make handoff-views THREADS=8`
-(`views/MANIFEST.rst`), and sign-off's `rebuilt` check passed on them in the same run.
+written from the build of the repaired RTL by `make handoff-views THREADS=8` (`views/MANIFEST.rst`,
+which names the checkout of commit cc4bd38 with the flow files of commit e195bb5 not yet
+committed), and sign-off's `rebuilt` check passed on them in the top's sign-off run.
 
 ## Release 1.0
 
