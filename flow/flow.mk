@@ -73,6 +73,8 @@ $(eval $(call stamp,bsi_top-trim,$(call stage_inputs,bsi_top,Clock trim,clock_tr
 $(eval $(call stamp,bsi_top-close,$(call stage_inputs,bsi_top,Closure,eco_close.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-fix,$(call stage_inputs,bsi_top,Sign-off fixes,eco_fix.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-vt,$(call stage_inputs,bsi_top,Threshold swaps,eco_vt.tcl)))
+$(eval $(call stamp,bsi_top-balance,$(call stage_inputs,bsi_top,Clock balance,clock_balance.tcl extract.tcl)))
+$(eval $(call stamp,bsi_top-input,$(call stage_inputs,bsi_top,Input paths,eco_input.tcl extract.tcl)))
 $(eval $(call stamp,bsi_top-final,$(call stage_inputs,bsi_top,Fill,final.tcl)))
 $(eval $(call stamp,bsi_top-gds,cat $(FLOW)/gds.sh))
 
@@ -208,7 +210,13 @@ $(TOP)/5_7_fix.odb: $(TOP)/5_6_close.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/
 $(TOP)/5_8_vt.odb: $(TOP)/5_7_fix.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-vt
 	$(call run_openroad,bsi_top,$(TOP)/vt,eco_vt.tcl)
 
-$(TOP)/6_final.odb: $(TOP)/5_8_vt.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
+$(TOP)/5_9_balance.odb: $(TOP)/5_8_vt.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-balance
+	$(call run_openroad,bsi_top,$(TOP)/balance,clock_balance.tcl)
+
+$(TOP)/5_10_input.odb: $(TOP)/5_9_balance.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-input
+	$(call run_openroad,bsi_top,$(TOP)/input,eco_input.tcl)
+
+$(TOP)/6_final.odb: $(TOP)/5_10_input.odb $(VIEWS)/bsi_partition_ss.lib $(VIEWS)/bsi_partition_ff.lib $(STAMPS)/bsi_top-final
 	$(call run_openroad,bsi_top,$(TOP)/final,final.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds $(STAMPS)/bsi_top-gds

@@ -47,6 +47,7 @@ check-clocks-partition:
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		LEVEL=bsi_partition CORNER=$$corner THREADS=$(CHECK_THREADS) DATABASE=$(CLOCKS_PARTITION_DATABASE) \
+		RESULT=$(CHECKS)/clocks_bsi_partition_$$(echo $$corner | tr A-Z a-z).txt \
 		SPEF=$(subst %,$$corner,$(CLOCKS_PARTITION_SPEF)) $(check_openroad) scripts/check_clocks.tcl || status=1; \
 	done; \
 	exit $$status
@@ -56,6 +57,7 @@ check-clocks-top:
 	status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 		LEVEL=bsi_top CORNER=$$corner THREADS=$(CHECK_THREADS) DATABASE=$(CLOCKS_TOP_DATABASE) \
+		RESULT=$(CHECKS)/clocks_bsi_top_$$(echo $$corner | tr A-Z a-z).txt \
 		SPEF=$(subst %,$$corner,$(CLOCKS_TOP_SPEF)) PARTITION_VIEW=$(subst %,$$corner,$(CLOCKS_PARTITION_VIEW)) \
 		$(check_openroad) scripts/check_clocks.tcl || status=1; \
 	done; \

@@ -264,8 +264,49 @@ set vt_swaps {
   clkbuf_2_3__f_clknet_clktrunk_spine_3 BUFx12f_ASAP7_75t_SL
 }
 
+# Clock balance
+set balance_input 5_8_vt
+# Threshold swaps on the routed clock tree (flow/clock_balance.tcl), chosen on
+# the extraction of the database before it. Partitions and the spine
+# registers that face them are drawn into a window (ps) around the
+# partitions' mean; the weight (cost per ps) draws the partitions' mean
+# earlier against the top registers' mean. Port registers are those of the
+# core's data ports, held within the bound (ps) of the top registers' mean,
+# under sign-off's 5% of the period (47.1 ps). A swap may not take a clock
+# pin's slew at SS over the bound (ps), nor the setup or hold slack summed
+# below the floors (ps, the margins of the last fixes) lower. The cells are
+# gone through at most this many times, and a swap must lower the cost by
+# the gain at least.
+set balance_window 10
+set balance_partition_weight 20
+set balance_input_ports {stream_valid stream_data* det_ready beam_ready}
+set balance_output_ports {stream_ready det_valid det_data* beam_valid beam_id*}
+set balance_port_skew 44
+set balance_slew 55
+set balance_setup_floor 15
+set balance_hold_floor 8
+set balance_passes 2
+set balance_min_gain 0.5
+
+# Input paths
+set input_stage_input 5_9_balance
+# Setup slack (ps) that the paths from the data inputs need in the flow's own
+# timing at SS (flow/eco_input.tcl). On the build of commit 30b0a94's flow
+# with the stages of commit e195bb5, the flat timing check read beam_ready's
+# path 18.1 ps shorter than sign-off did (-9.5 against +8.6 ps), and the
+# flow's own extraction read it 7.8 ps longer (+16.4 ps): 30 ps in the flow
+# leaves about 4 ps in the flat check.
+# A swap may not lower the setup or hold slack summed below the floors (ps):
+# the hold floor is the flow's own extraction against sign-off's, which read
+# hold on the east edge's input paths 6 ps better (-1.5 against +4.6 ps).
+set input_ports {stream_valid stream_data* det_ready beam_ready}
+set input_margin 30
+set input_path_count 200
+set input_setup_floor 15
+set input_hold_floor 4
+
 # Fill
-set final_input 5_8_vt
+set final_input 5_10_input
 # Cells of each threshold, since the placer keeps implants apart
 set fill_cells {}
 foreach vt {L R SL} {
