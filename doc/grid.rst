@@ -8,7 +8,7 @@ has one grid of its own that is the same in all eight instances, at R0 in the so
 in the north row. The widths and pitches below are set in ``flow/settings/bsi_top.tcl`` and
 ``flow/settings/bsi_partition.tcl`` and drawn by ``flow/pdn_top.tcl`` and ``flow/pdn_partition.tcl``.
 Every figure was read back from the final databases of the build that the flow of commit 30b0a94
-(with the top's two last stages from commit e195bb5) made (``build/bsi_partition/6_final.odb`` and ``build/bsi_top/6_final.odb``), whose views are in
+(with the top's later stages from commits e195bb5 and 642c415) made (``build/bsi_partition/6_final.odb`` and ``build/bsi_top/6_final.odb``), whose views are in
 ``views/``.
 
 Bumps
@@ -169,13 +169,13 @@ The rows below give each figure with the run that made it, all on the build of t
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Worse rail
      - Top drop
-     - 0.871% (6.10 mV) on VSS; VDD 0.829% (5.80 mV)
+     - 0.879% (6.15 mV) on VSS; VDD 0.825% (5.77 mV)
      - 1.8%
-     - Top sign-off (``runs/top_signoff.rst``), workload power 91.77 mW for the whole block with
+     - Top sign-off (``runs/top_signoff.rst``), workload power 91.80 mW for the whole block with
        each partition at its own 9.729 mW
    * - Worse rail
      - Sum of both levels
-     - 1.309% (9.16 mV), 1.636% at 1.25 times the workload's power
+     - 1.317% (9.22 mV), 1.646% at 1.25 times the workload's power
      - 2.4% (3% at 1.25 times)
      - ``make check-ir`` on both sign-off folders (``runs/own_checks.rst``)
 
@@ -201,11 +201,11 @@ Workload power
      - 9.73 mW, of which banks 3.50 mW, clock 2.16 mW and leakage 1.08 mW
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Top with its eight partitions
-     - 91.77 mW, of which 77.83 mW in the partitions (each at the 9.729 mW of its own run) and
-       4.59 mW in the top's clock network
+     - 91.80 mW, of which 77.83 mW in the partitions (each at the 9.729 mW of its own run) and
+       4.62 mW in the top's clock network
      - Top sign-off (``runs/top_signoff.rst``)
    * - Top's own cells
-     - 13.94 mW (the block less its partitions)
+     - 13.97 mW (the block less its partitions)
      - Same
 
-At 91.77 mW the block draws about 131 mA at 0.7 V, or 2.9 mA for each of its 45 VDD bumps.
+At 91.80 mW the block draws about 131 mA at 0.7 V, or 2.9 mA for each of its 45 VDD bumps.

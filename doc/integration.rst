@@ -6,8 +6,8 @@ The chip holds two instances of ``bsi_top``, one for each antenna panel. Each is
 and its own test port. The functional ports of the two instances are independent, and what the
 instances may share is described at the end.
 
-The figures here come from the build that the flow of commit 30b0a94 made, whose views are in
-``views/``: the top's sign-off run (``runs/top_signoff.rst``), the partition's
+The figures here come from the build that the flow of commit 30b0a94 made, with the top's later
+stages on its routed database from commits e195bb5 and 642c415, whose views are in ``views/``: the top's sign-off run (``runs/top_signoff.rst``), the partition's
 (``runs/partition_signoff.rst``) and the project's own checks on the same databases
 (``runs/own_checks.rst``). Each table names the run that its figures come from.
 
@@ -82,7 +82,7 @@ bring the chip's registers on these ports to the same arrival. The block's const
 of setup and 8 ps of hold uncertainty on ``clk`` and ``tck``, which must cover the chip's jitter and
 any error in that balance.
 
-.. list-table:: Clock arrival in the top, build of commit 30b0a94's flow with the stages of commit e195bb5 (ps)
+.. list-table:: Clock arrival in the top, build of commit 30b0a94's flow with the stages of commits e195bb5 and 642c415 (ps)
    :header-rows: 1
 
    * - Figure
@@ -91,19 +91,19 @@ any error in that balance.
      - FF
      - Run
    * - ``clk`` insertion delay, mean arrival at the top's 6,583 registers
-     - 544.5
-     - 417.3
-     - 345.5
+     - 536.8
+     - 412.8
+     - 343.3
      - Top sign-off run, ``runs/top_signoff.rst``
    * - ``clk`` latency range of the top's registers
-     - 510.1 to 599.7
-     - 391.0 to 466.9
-     - 324.1 to 390.4
-     - Same
-   * - ``clk`` arrival at the eight partition pins
-     - 271.9 to 316.5
+     - 508.6 to 576.7
      - Not measured
-     - 187.3 to 216.4
+     - 324.0 to 380.8
+     - ``make check-clocks-top`` on the same build, ``runs/own_checks.rst``
+   * - ``clk`` arrival at the eight partition pins
+     - 263.4 to 298.4
+     - Not measured
+     - 180.0 to 210.0
      - ``make check-clocks-top`` on the same build, ``runs/own_checks.rst``
    * - Mean ``clk`` latency inside a partition, added to its pin arrival
      - 290.3
@@ -116,11 +116,11 @@ any error in that balance.
      - 95.5
      - Top sign-off run
 
-At sign-off the port skew of ``clk`` is 43.3 ps at SS (limit 47.1 ps) and the clock slew 51.0 ps at
+At sign-off the port skew of ``clk`` is 35.9 ps at SS (limit 47.1 ps) and the clock slew 50.0 ps at
 TT (limit 60 ps). The Liberty models in ``views/`` carry the insertion at the clock pin for each
-corner. The spine registers that face a partition lie -53.8 to +15.5 ps from that partition's pin
+corner. The spine registers that face a partition lie -37.2 to +10.1 ps from that partition's pin
 plus its insertion at SS, against the 25 ps of the timing chapter, and the partition pins spread
-over 44.5 ps, against the plan's 10 ps; both are among the open items below.
+over 35.0 ps, against the plan's 10 ps; both are among the open items below.
 
 Port budgets
 ------------
@@ -172,11 +172,10 @@ the timing chapter (``doc/timing.rst``).
 
 ``tdo`` changes on the falling edge of ``tck`` and is meant to be sampled on the next rising edge.
 The build of the views meets its own side of these budgets at every corner at sign-off: at SS every
-setup path, those from the input ports included, has at least +8.6 ps (``beam_ready`` into
-``u_beam_edge/out_data[23]``), and the output ports +52.5 ps (``beam_id[0]``). Sign-off counts the
-budgets from the register nearest the mean of the top's own registers. Counted from the mean of
-every register of the hierarchy, as the flat timing check does, the same input paths miss by up to
-9.5 ps (open items below).
+setup path, those from the input ports included, has at least +16.4 ps (``u_intake/read_pointer_q`` into ``u_intake/beat_data[12]``; from the input ports +29.1 ps, ``beam_ready`` into ``u_beam_edge/out_data[22]``), and the
+output ports +58.4 ps (``beam_id[0]``). Sign-off counts the budgets from the register nearest the
+mean of the top's own registers. Counted from the mean of every register of the hierarchy, as the
+flat timing check does, the input paths have at least +13.6 ps.
 
 Resets
 ------
@@ -220,13 +219,13 @@ chip's own supply network is not part of it.
      - 9.73 mW
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - Power of the block
-     - 91.77 mW, of which 77.83 mW in the eight partitions
+     - 91.80 mW, of which 77.83 mW in the eight partitions
      - Top sign-off (``runs/top_signoff.rst``)
    * - IR drop of a partition, VDD and VSS
      - 0.368%, 0.438%
      - Partition sign-off, ``runs/partition_signoff.rst``
    * - IR drop of the top, VDD and VSS, and of both levels together on the worse rail
-     - 0.829%, 0.871%; 1.309% together (1.636% at 1.25 times the power)
+     - 0.825%, 0.879%; 1.317% together (1.646% at 1.25 times the power)
      - Top sign-off and ``make check-ir`` (``runs/own_checks.rst``)
 
 These figures rest on the bank power figure (3 mW for each bank accessed every cycle, prorated by
@@ -275,7 +274,7 @@ Open items
 ----------
 
 Both levels are signed off on the build of the views: the partition at its own sign-off and
-release runs, and the top at its sign-off run (``runs/top_signoff.rst``). The items below are the project's own checks that miss on the build of the views.
+release runs, and the top at its sign-off run (``runs/top_signoff.rst``). The item below is the project's own check that misses on the build of the views.
 ``signoff/pending`` and the README keep the current list.
 
 .. list-table::
@@ -284,15 +283,8 @@ release runs, and the top at its sign-off run (``runs/top_signoff.rst``). The it
    * - Item
      - Figure
      - Run
-   * - Flat timing across the hierarchy at SS
-     - Setup -9.5 ps (15 endpoints, -96.2 ps in all) from ``beam_ready`` into ``u_beam_edge``'s
-       output registers. In the flat netlist the top's SDC counts the input budget from the
-       register nearest the mean of every register of the hierarchy, a partition register at
-       598.8 ps, where sign-off counts it from the top's own registers (544.5 ps) and reads
-       +8.6 ps. Hold, the partitions' boundary pins and FF pass
-     - ``make flat-timing``, ``runs/own_checks.rst``
    * - Clock balance between the partitions and the spine registers that face them
-     - Partition pins 271.9 to 316.5 ps at SS (44.5 ps apart), spine registers -53.8 to +15.5 ps
-       from their partition (limit 25 ps), all of them and the partitions spread over 77.8 ps
-       (limit 25 ps); 58.8 ps at FF
+     - Partition pins 263.4 to 298.4 ps at SS (35.0 ps apart), spine registers -37.2 to +10.1 ps
+       from their partition (limit 25 ps), all of them and the partitions spread over 52.6 ps
+       (limit 25 ps); 51.8 ps at FF
      - ``make check-clocks-top``, ``runs/own_checks.rst``

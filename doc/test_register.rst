@@ -307,5 +307,5 @@ length and parity of the table (``runs/scan.rst``).
      - +644.9 ps
      - Top sign-off, ``runs/top_signoff.rst``
    * - Top hold, FF
-     - +4.6 ps (``det_ready`` into ``u_det_edge``, the same path as in functional mode)
+     - +6.7 ps (the scan hop from ``row_end_down_data[27]`` into ``row_end_down_data[23]``, the same path as in functional mode)
      - Top sign-off, ``runs/top_signoff.rst``

@@ -1,6 +1,18 @@
 Partition sign-off
 ==================
 
+Sign-off run beside the top's clock balance and input path stages
+-----------------------------------------------------------------
+
+The partition's databases did not change with the top's stages of commit 642c415. Its sign-off
+was run again on them with ``--record`` (``signoff run signoff/bsi_partition.toml -j 5 --record``,
+43 minutes), with the same verdict and figures as the runs below::
+
+   figures: bench_dwell_cycles=516 ... power_mw=9.7288 period_ns=0.94118 setup_slack_ns=0.008672 hold_slack_ns=0.002704 timed_endpoints=39018 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS bsi_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its rows of ``runs/signoff.csv`` were left unchanged by it.
+
 New layout run with the 16-entry pass queue
 -------------------------------------------
 

@@ -53,3 +53,7 @@ build-X,bsi_top,closure,16.4,0.0,-0.3,0,0 (router),4587.0,30156,30b0a94,the trim
 build-X,bsi_top,final (closure),16.4,0.0,-1.4,0,not run,4587.0,30156,30b0a94,flow's extraction; hold on det_ready and beam_ready into the east edge registers; a sign-off run read hold +5.1 ps there and missed port skew 58.3 ps and two slews (runs/top_signoff.rst)
 build-X,bsi_top,sign-off fixes,16.4,0.0,-1.4,0,0 (router),4587.1,30157,e195bb5,6 threshold swaps on four clock leaves; wire9793 moved 73.9 um to its loads; fixrep_1 on net13291; 4 nets routed again (2 of them clock) in 57 min; its final read hold -4.5 ps on tck (u_tap.state_q[5] into instruction_shift_q[1])
 build-X,bsi_top,threshold swaps,16.4,0.0,-1.5,0,no route,4587.1,30157,e195bb5,3 swaps without routing (u_tap.state_q[5] RVT; clkbuf_eco_3 and clkbuf_2_3__f SLVT); figures from the final stage after it
+trial-Y,bsi_top,clock balance,13.2,0.0,1.4,0,no route,4587.1,30157,before 642c415,first version of the balance stage on the threshold swaps' database (leaves of port registers only taken back on a setup miss); not committed; final stage's figures; sign-off limited to slack/clocks/electrical passed (+7.1/+7.2 ps); clock balance SS pins 35.0 ps apart / worst -37.2 ps / spread 52.6 ps (FF 51.8); flat timing SS -7.8 ps
+trial-Z,bsi_top,trunk leaf,16.4,0.0,2.0,0,0 (router),4586.7,30156,before 642c415,the leaf buffer of the latest column (clktrunk_1_1) removed so that the trim's delay cell drives the leaf net and the trunk's branch net keeps its wires; 1 net routed again (50 min); the BUFx4 then took 76 ps on the leaf net with 86 to 88 ps of slew at SS at u_partition_3 and 4, and the pins stayed at 321.6 ps; discarded
+build-X,bsi_top,clock balance,15.1,0.0,6.0,0,no route,4587.1,30157,642c415,threshold swaps on the routed clock tree, on its own extraction: 52 cells swapped and 33 refused by a guard; SS partition pins 44.5 -> 35.0 ps apart; spine registers worst -53.8 -> -37.2 ps; spread of all 77.8 -> 52.6 ps (FF 58.8 -> 51.7); port skew 43.3 -> 35.9 ps; partitions' mean 12.1 -> 5.2 ps after the top registers' mean
+build-X,bsi_top,input paths,16.4,0.0,3.5,0,no route,4587.1,30157,642c415,4 threshold swaps on data cells of beam_ready and stream paths (u_beam_edge/hold13662 and place7240 twice; u_intake/hold13401); worst input path 13.2 -> 34.4 ps (asked 30); figures from the final stage after it

@@ -94,6 +94,11 @@ netlist under all eight instances::
    ok   chain 67: 1645 flops, inverting
    SCAN SHIFT PASS: 68 chains
 
+The same top after the stages of clock balance and input paths (flow of commit 642c415, threshold
+swaps only, no wire or chain changed) passed ``make scan-shift`` again on its final database, with
+the same lines for chains 64 to 67 and ``SCAN SHIFT PASS: 68 chains``; the partition passed its 8
+chains in the same run.
+
 The top of the signed-off build of commit 78016c3's flow (4 chains of 1,645 to 1,646) was shifted
 earlier with 68 chains passing on that build's databases. That run is recorded only in the message
 of commit 4a7143b, and its log is not kept.

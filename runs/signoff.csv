@@ -22,11 +22,11 @@ bsi_top,core_area_um2,227067
 bsi_top,die_area_um2,227067
 bsi_top,excepted_endpoints,636
 bsi_top,exceptions,12
-bsi_top,hold_slack_ns,0.00456
+bsi_top,hold_slack_ns,0.006707
 bsi_top,max_delays_ns,0.94118
 bsi_top,period_ns,0.94118
-bsi_top,power_mw,91.7696
-bsi_top,setup_slack_ns,0.008586
+bsi_top,power_mw,91.7989
+bsi_top,setup_slack_ns,0.016426
 bsi_top,synth_cells,19544
 bsi_top,timed_endpoints,30418
 bsi_top,wire_length_um,477150

@@ -1,6 +1,90 @@
 Top sign-off
 ============
 
+Build of the repaired RTL with the clock balance and input path stages of commit 642c415 (SIGNOFF PASS)
+--------------------------------------------------------------------------------------------------------
+
+The same routed database as the section below (flow of commit 30b0a94 with the stages of commit
+e195bb5) went through two more stages that swap threshold variants only, so no wire changed
+(``runs/runs.csv``, build-X rows of commit 642c415):
+
+- Clock balance (``flow/clock_balance.tcl``, section "Clock balance" of
+  ``flow/settings/bsi_top.tcl``), on the extraction of the threshold swaps' database. Its own
+  report, at SS: partition pins 44.5 ps apart before and 35.0 ps after, the worst spine register
+  -53.8 ps and then -37.2 ps from the partition that it faces, a spread of all of 77.8 ps and then
+  52.6 ps (FF 58.8 and 51.7 ps), port skew 43.3 ps and then 35.9 ps; 52 cells swapped, 33 swaps
+  refused by a guard (most of them on hold, some on setup into ``u_beam_edge`` and on port skew).
+  ``make check-clocks-top`` read the same figures on sign-off's parasitics of the final
+  database, within 0.1 ps.
+- Input paths (``flow/eco_input.tcl``, section "Input paths"): the worst path from the data
+  inputs went from +13.2 ps to +34.4 ps in the flow's timing with four swaps to a faster
+  threshold (``u_beam_edge/hold13662``, ``u_beam_edge/place7240`` twice, ``u_intake/hold13401``).
+
+The final stage then read setup +16.4 ps and hold +3.5 ps on the flow's extraction. Two runs came
+before it and are not this build: the first version of the balance stage (trial-Y: flat timing
+at SS still -7.8 ps, since it had no input path stage), and a stage that took the east column's
+leaf buffer out so that the trim's delay cell drove the leaf net (trial-Z, ``flow/trials/``): the
+BUFx4 then drove the two partition pins with 86 to 88 ps of slew at SS and the pins stayed at
+321.6 ps, so that database was dropped.
+
+A sign-off run limited to ``--only slack,clocks,electrical,parasitics`` on the final database
+passed (setup +16.4 ps, hold +6.7 ps). ``make handoff-views THREADS=8`` then wrote ``views/``, and
+``make scan-shift`` passed on all 8 chains of the partition and all 68 of the top.
+
+Full sign-off run on that final database (``signoff run signoff/bsi_top.toml -j 12 --record``):
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 0 s
+   PASS  size         2 of 2 items passed, 42 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 57 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 94 s
+   PASS  coverage     3 of 3 items passed, 265 s
+   PASS  gatesim      24 of 24 items passed, 453 s
+   PASS  parasitics   3 of 3 items passed, 616 s
+   PASS  electrical   13 of 13 items passed, 636 s
+   PASS  slack        36 of 36 items passed, 643 s
+   PASS  placement    4 of 4 items passed, 644 s
+   PASS  corners      11 of 11 items passed, 646 s
+   PASS  crossings    7 of 7 items passed, 648 s
+   PASS  mutants      2 of 2 items passed, 855 s
+   PASS  grid         7 of 7 items passed, 878 s
+   PASS  macros       7 of 7 items passed, 922 s
+   PASS  power        4 of 4 items passed, 1049 s
+   PASS  exceptions   3 of 3 items passed, 1090 s
+   PASS  constrained  19 of 19 items passed, 1090 s
+   PASS  clocks       16 of 16 items passed, 1091 s
+   PASS  sdc          21 of 21 items passed, 1093 s
+   PASS  lvs          7 of 7 items passed, 1253 s
+   PASS  ir           2 of 2 items passed, 1553 s
+   PASS  routing      6 of 6 items passed, 1736 s
+   PASS  rtl          6 of 6 items passed, 1984 s
+   PASS  drc          3 of 3 items passed, 4207 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bsi_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+It took 73 minutes at 12 cores, drc 70 of them (468 of the die's 2,340 windows). Figures of the run:
+setup +16.4 ps at SS (``u_intake/read_pointer_q`` into ``u_intake/beat_data[12]``; from the input
+ports +29.1 ps, ``beam_ready`` into ``u_beam_edge/out_data[22]``; to the output ports +58.4 ps,
+``beam_id[0]``), +152.0 ps at TT and +200.8 ps at FF; hold +6.7 ps at FF (the scan hop
+``row_end_down_data[27]`` into ``row_end_down_data[23]``), +9.6 ps at TT and +13.8 ps at SS; shift
+setup +644.9 ps at SS and hold +6.7 ps at FF; port skew of ``clk`` 35.9 ps at SS (36.5 TT, 37.3 FF,
+limit 47.1 ps, ``u_beam_edge/out_valid``); clock slew 50.0 ps at TT (limit 60 ps); ``clk`` mean
+arrival 536.8, 412.8 and 343.3 ps at SS, TT and FF; power 91.80 mW, of which 77.83 mW in the
+partitions and 4.62 mW in the top's clock network, and IR drop 0.879% on VSS and 0.825% on VDD
+(estimates: they rest on the bank power figure and the typical-only bank model). ``--record``
+wrote the top's rows of ``runs/signoff.csv``. The partition's sign-off run with ``--record`` on its
+unchanged databases (``signoff run signoff/bsi_partition.toml -j 5 --record``, 43 minutes) gave
+SIGNOFF PASS with 28 checks and left its rows of ``runs/signoff.csv`` unchanged.
+
 Build of the repaired RTL, flow of commit 30b0a94 with the stages of commit e195bb5 (SIGNOFF PASS)
 --------------------------------------------------------------------------------------------------
 

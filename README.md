@@ -7,38 +7,37 @@ Delphinus-BSI is a beam-sweep integrator and 2-D CA-CFAR detector on ASAP7 at 1.
 `bsi_partition`, each with eight `fakeram_256x64` banks (64 in all). Both levels are built by our
 own Yosys and OpenROAD flow, with scan, clock trees, routing and GDS.
 
-Both levels are signed off on the current RTL and flow. Two RTL repairs came after release 1.0:
-the partition's pass queue holds 16 entries (commit 37b8550), and under a BIST hold the intake takes
-packets until every issued beam has been taken (commit 84347d2). Bench phases that fail on the RTL
-before them and pass after are in `runs/rtl_repairs.rst`. Their layout run of both levels was made
-from synthesis by the flow of commit 30b0a94, with the top's two last stages (sign-off fixes and
-threshold swaps on the routed database) from commit e195bb5:
+Both levels are signed off on the current RTL and flow. The build was made from synthesis by the
+flow of commit 30b0a94, with the top's later stages on its routed database from commit e195bb5
+(sign-off fixes and threshold swaps) and commit 642c415 (clock balance and input paths, threshold
+swaps only):
 - `bsi_partition` gives **SIGNOFF PASS** with 28 checks (`--record`, setup +8.7 ps at SS, hold
   +2.7 ps at FF) and with 29 under `--release`, drc passes on a second draw of windows, and its
   shift simulation passes (`runs/partition_signoff.rst`, `runs/scan.rst`);
-- `bsi_top` gives **SIGNOFF PASS** with 30 checks (`--record`, setup +8.6 ps at SS, hold +4.6 ps
-  at FF, `runs/top_signoff.rst`), and its shift simulation passes on all 68 chains. The two stages after
-  the closure make named edits for port skew, clock slew, transition and a `tck` hold path, each
-  with its reason in `flow/settings/bsi_top.tcl` (runs in `runs/top_signoff.rst`).
+- `bsi_top` gives **SIGNOFF PASS** with 30 checks (`--record`, setup +16.4 ps at SS, hold +6.7 ps
+  at FF, `runs/top_signoff.rst`), and its shift simulation passes on all 68 chains. The stages
+  after the closure make named edits for port skew, clock slew, transition and a `tck` hold path,
+  then balance the routed clock tree and give the input paths their margin by threshold swaps,
+  each with its reason in `flow/settings/bsi_top.tcl`.
 
 `views/` and the top's rows of `runs/signoff.csv` are this build's. Of the project's own checks on
-it, SLVT, utilization, the IR sum (1.309%, an estimate) and flat timing at FF pass; flat timing
-at SS (-9.5 ps on `beam_ready` into `u_beam_edge`, counted from the mean of the whole hierarchy's
-registers) and the clock balance (77.8 ps against 25 ps) fail (`signoff/pending`, `runs/own_checks.rst`).
+it, SLVT, utilization, the IR sum (1.317%, an estimate) and flat timing at SS and FF pass; the
+clock balance fails (a spread of all of 52.6 ps at SS against 25 ps, `signoff/pending`,
+`runs/own_checks.rst`).
 
 Release 1.0 is cut from commit 988a09e's flow, whose build was signed off at both levels and passed
 `signoff run --release`; `make -j2 signoff` from a clean clone of commit fd3c4a3 rebuilt it
-byte-identical (SHA-256 in the manifest of that time, `runs/top_signoff.rst`). The current flow
-differs from it by the kept port registers (commit ea2ca19), the clock trees of the ECO, the clock
-trim, the closure stage and the two stages after it, and the current RTL by the two repairs above.
-No release run and no drc on a second draw have been made on the top of a later build.
+byte-identical (SHA-256 in the manifest of that time, `runs/top_signoff.rst`). The current RTL
+holds two repairs made after it, and the current flow differs from it by the kept port registers,
+the clock trees of the ECO and every stage after the ECO (Closed and open, below). No release run
+and no drc on a second draw have been made on the top of a later build.
 
 ## Targets and results
 
-Every figure below comes from the build whose views are in `views/`: the repaired RTL through the
-flow of commit 30b0a94 and the top's two last stages of commit e195bb5, with the sign-off runs of
-both levels with `--record` (`runs/top_signoff.rst`, `runs/partition_signoff.rst`) and the
-project's own checks on the same databases (`runs/own_checks.rst`). Figures that rest on the
+Every figure below comes from the build whose views are in `views/`: the current RTL through the
+flow of commit 30b0a94 and the top's later stages of commits e195bb5 and 642c415, with the sign-off
+runs of both levels with `--record` (`runs/top_signoff.rst`, `runs/partition_signoff.rst`) and the
+project's own checks on the same databases (`make own-checks`, `runs/own_checks.rst`). Figures that rest on the
 typical-only bank model or on the bank power figure are estimates.
 
 | Target | Required | Measured | Run |
@@ -53,17 +52,17 @@ typical-only bank model or on the bank power figure are estimates.
 | Top outline | die at most 228,000 um² | 897.534 x 252.99 um (227,067 um²); goal passes | top sign-off goals |
 | Partition timing | met at sign-off | setup +8.7 ps (SS), hold +2.7 ps (FF) | partition sign-off run |
 | Partition power, IR (estimates) | IR within its share | 9.73 mW, 0.44% | partition sign-off run |
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record` (checkout of commit f4673cc); `--release` passes with 29 checks (checkout of commit 21ee06b), and drc passes on a second draw (`--seed 2`) | `runs/partition_signoff.rst` |
-| Top timing | met at sign-off | setup +8.6 ps (SS), hold +4.6 ps (FF), every mode and corner | top sign-off run |
-| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 271.9 to 316.5 ps routed (44.5 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/own_checks.rst`) |
-| Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 51.0 ps; 43.3 ps (limit 47.1 ps) | top sign-off run |
-| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 0.871% (VSS), sum with the partition 1.309% (1.636% at 1.25 times); block power 91.77 mW | top sign-off run, `make check-ir` |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with `--record` (checkout of commit f4673cc, and again beside the top's new stages on the checkout of commit b70b574); `--release` passes with 29 checks (checkout of commit 21ee06b), and drc passes on a second draw (`--seed 2`) | `runs/partition_signoff.rst` |
+| Top timing | met at sign-off | setup +16.4 ps (SS), hold +6.7 ps (FF), every mode and corner | top sign-off run |
+| Top clock trunk | partition pins at most 350 ps (SS), within 10 ps | 263.4 to 298.4 ps routed (35.0 ps spread, over the plan's 10 ps) | `make check-clocks-top` (`runs/own_checks.rst`) |
+| Clock slew and port skew | 60 ps at TT; port skew within 5% of the period | 50.0 ps; 35.9 ps (limit 47.1 ps) | top sign-off run |
+| Top IR and power (estimates) | summed drop at most 2.4% at workload power | top 0.879% (VSS), sum with the partition 1.317% (1.646% at 1.25 times); block power 91.80 mW | top sign-off run, `make check-ir` |
 | Top DRC | no class beyond a stock block's | passes on the default draw (468 of 2,340 windows); `--seed 2` passed on the build of release 1.0 and was not run on this build | top sign-off run (`runs/top_signoff.rst`) |
-| SLVT share | at most 28% | 0.16% partition, 1.17% top | `make check-slvt` |
+| SLVT share | at most 28% | 0.16% partition, 1.30% top | `make check-slvt` |
 | Scan | 8 chains a partition, 4 at the top, balanced within one | 1,183 to 1,184 in the partition, 1,645 to 1,646 at the top; shift passes on both levels (8 and 68 chains) | `make scan-shift` (`scripts/scan_shift/run_shift.py`), `runs/scan.rst` |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks (with `--record`); no release run on this build (release 1.0: 31 on the build of 988a09e) | `runs/top_signoff.rst` |
-| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | **fails at SS**: setup -9.5 ps on `beam_ready` into `u_beam_edge` (budget counted from the mean of the whole hierarchy's registers; sign-off reads +8.6 ps), spine ports +120.8 ps, hold +12.5 ps; FF setup +189.5 ps, hold +2.5 ps; no boundary pin over its limits | `make flat-timing` (`runs/own_checks.rst`) |
-| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: registers -53.8 to +15.5 ps from their partition at SS, 77.8 ps spread of all (58.8 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
+| Flat timing (own check) | no negative slack at SS and FF, no boundary pin over its limits | passes: SS setup +13.6 ps, hold +12.5 ps; FF setup +189.5 ps, hold +1.9 ps; no boundary pin over its limits | `make flat-timing` (`runs/own_checks.rst`) |
+| Clock balance (own check) | partitions and facing spine registers within 25 ps | **fails**: partition pins 35.0 ps apart and registers -37.2 to +10.1 ps from their partition at SS, 52.6 ps spread of all (51.8 at FF) | `make check-clocks-top` (`runs/own_checks.rst`) |
 
 ## Closed and open
 
@@ -75,7 +74,7 @@ release 1.0 for the top). The top has a clock trunk designed for it (an
 H-tree from the south-middle port to the eight partition pins, spine registers in cluster trees
 delayed by the partition's insertion, `doc/plan.rst` and `runs/top_clock.rst`), registered east
 ports, and a routed database and GDS built by the committed flow (its ECO, last fixes, clock trim,
-closure, sign-off fixes and threshold swaps run on the routed database). On the top, equivalence, the RTL check, every
+closure, sign-off fixes, threshold swaps, clock balance and input paths run on the routed database). On the top, equivalence, the RTL check, every
 gate-level simulation (the March BIST stuck-bit runs included), power, IR, grid, port skew, setup,
 hold, slew, drc and LVS pass at sign-off. The hand-off views are built by `make handoff`, and the grid note,
 test register description and integration notes are in `doc/`.
@@ -99,19 +98,19 @@ visits close their slots at once and up to 12 passes can wait behind a running o
 upstream that takes a beam only once its dwell has gone otherwise never let the drain finish.
 
 Open, with its figures in `signoff/pending`:
-- Clock balance (own check): a spread of all of 77.8 ps at SS (58.8 ps at FF) against 25 ps, with
-  the partition pins 44.5 ps apart and spine registers -53.8 to +15.5 ps from their partition. The
-  clock trim balances pins and leaves on the extraction of the route before it (pins 275.4 to
-  279.5 ps in its own report), but the nets that it routes again come out with other wires, as on
-  the builds before (`runs/own_checks.rst`, `runs/top_signoff.rst`). Next: trim by sizing in place
-  only, or route the trunk's branch nets by script.
-- Flat timing at SS (own check): -9.5 ps on `beam_ready` into `u_beam_edge`'s output registers. In
-  the flat netlist the SDC counts the input budget from the register nearest the mean of every
-  register of the hierarchy (598.8 ps), where sign-off counts it from the top's own registers
-  (544.5 ps, +8.6 ps on the same paths). The stages after the closure moved these registers
-  earlier to meet the port skew, which took about 9 ps from these paths (-0.1 ps before them).
-- The flow's own extraction reads hold -1.5 ps at FF on `det_ready` and `beam_ready` into the east
-  edge registers, where sign-off reads +4.6 ps; the closure's hold repair left them (RSZ-0064).
+- Clock balance (own check): a spread of all of 52.6 ps at SS (51.8 ps at FF) against 25 ps, with
+  the partition pins 35.0 ps apart and spine registers -37.2 to +10.1 ps from their partition;
+  these are also over the figures of the build of commit 78016c3's flow (49.3 ps, 40.1 ps and
+  15.2 ps). The partitions of the east column (`u_partition_3` and `4`) sit about 32 ps after the
+  others: the clock trim put a delay cell ahead of that column's leaf buffer, on the trunk's branch
+  net, which its incremental route then gave a wire 18 ps slower. The clock balance stage works by
+  threshold swaps, which keep every wire, and reaches at most a few ps on one column; its swaps on
+  the trunk are bounded by `beam_ready`'s setup into `u_beam_edge`, whose registers hang on the
+  same column. An edit on a branch net is routed again with new wires, and taking the column's
+  leaf buffer out instead left the delay cell driving the leaf net with 88 ps of slew (trial-Z in
+  `runs/runs.csv`; its script is kept in `flow/trials/`, outside the flow and CI, and ran on the
+  flow files that preceded commit 642c415). Next: a trim that puts its delay behind the leaf buffer and never edits a branch
+  net, built from the clock trim stage on, or the trunk's branch nets routed by script.
 - The top's `drc` with another `--seed` and its release run were not run on a later build than
   release 1.0's; the new partition passed both (`runs/partition_signoff.rst`). The run of both
   levels above is a rebuild from synthesis by `make`, but it was started stage by stage (`make
@@ -135,9 +134,9 @@ the three are the same extraction). `make handoff-views` copies the LEF, Liberty
 netlist have the same pins and that two copies link, and `make check-handoff-bad` shows it failing
 on a LEF without `tdo`. The integration notes, the grid note and the test register description are
 `doc/integration.rst`, `doc/grid.rst` and `doc/test_register.rst`. The committed views were
-written from the build of the repaired RTL by `make handoff-views THREADS=8` (`views/MANIFEST.rst`,
-which names the checkout of commit cc4bd38 with the flow files of commit e195bb5 not yet
-committed), and sign-off's `rebuilt` check passed on them in the top's sign-off run.
+written from the current build by `make handoff-views THREADS=8` (`views/MANIFEST.rst`, which
+names the checkout of commit b70b574 with the flow files of commit 642c415 not yet committed), and
+sign-off's `rebuilt` check passed on them in the top's sign-off run.
 
 ## Release 1.0
 
